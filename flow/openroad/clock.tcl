@@ -387,3 +387,66 @@ proc unbuffer_clock_net {net} {
   }
   stage_note "[$net getName]: [llength $buffers] tree buffers taken out, [llength $loads] loads driven from the trunk"
 }
+
+# Put a buffer in front of the registers of each leaf net whose earliest
+# register arrives more than the target skew ahead of the latest register.
+# The tree builder balances each tree that it builds on its own, so the
+# trees below the trunk's taps end at different depths.
+proc delay_early_leaves {root_net target master_name rounds} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # Find the latest register and the early leaf nets
+    set latest 0.0
+    set leaves {}
+    foreach iterm [clock_sinks $root_net] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+      set arrival [rise_arrival [iterm_name $iterm]]
+      if {$arrival eq ""} continue
+      set latest [expr {max($latest, $arrival)}]
+      dict lappend leaves [[$iterm getNet] getName] [list $iterm $arrival]
+    }
+    set floor [expr {$latest - $target}]
+
+    # Delay every register of a leaf that has an early one, unless the
+    # leaf's last register would then pass the latest
+    set added 0
+    set skipped 0
+    dict for {name entries} $leaves {
+      set arrivals [lmap entry $entries {lindex $entry 1}]
+      if {[tcl::mathfunc::min {*}$arrivals] >= $floor} continue
+      if {[tcl::mathfunc::max {*}$arrivals] + 0.2 > $latest} {
+        incr skipped
+        continue
+      }
+      set buffer [odb::dbInst_create [block] $master "skew_buffer_$count"]
+      set net [odb::dbNet_create [block] "skew_clock_$count"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[block] findNet $name]
+      [buffer_output $buffer] connect $net
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $entries {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+        lassign [iterm_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count_loads [llength $entries]
+      $buffer setLocation [dbu [expr {$sum_x / $count_loads}]] [dbu [expr {$sum_y / $count_loads}]]
+      $buffer setPlacementStatus PLACED
+      incr count
+      incr added
+    }
+    stage_note [format "skew round %d: latest register %.3f ns, floor %.3f ns, %d leaves delayed, %d left as they would pass the latest" \
+      $round $latest $floor $added $skipped]
+    if {!$added} break
+  }
+  estimate_parasitics -placement
+  return $count
+}

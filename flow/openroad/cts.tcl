@@ -92,6 +92,10 @@ estimate_parasitics -placement
 set tap_net [lindex $trunk_nets 1]
 tap_macro_clocks $tap_net $macro_pins $::env(CTS_MACRO_LEAD) $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_REACH)
 
+# Delay the earliest leaves toward the rest of the tree
+set delayed [delay_early_leaves [lindex $trunk_nets 0] $::env(CTS_SKEW_TARGET) $::env(CTS_DELAY_BUFFER) 3]
+stage_note "$delayed leaf buffers of $::env(CTS_DELAY_BUFFER) hold the register skew to $::env(CTS_SKEW_TARGET) ns"
+
 # Legalize and check
 detailed_placement
 check_placement -verbose

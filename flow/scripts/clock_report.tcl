@@ -92,6 +92,15 @@ foreach entry $macros {
 }
 set skew [expr {$latest - $earliest}]
 
+# Write every arrival, latest first, for the tree's diagnosis
+set listing [open $::env(BUILD_DIR)/reports/clock_arrivals_$corner.txt w]
+foreach entry [lsort -real -decreasing -index 0 [concat $registers $macros]] {
+  lassign $entry arrival iterm
+  lassign [iterm_center $iterm] x y
+  puts $listing [format "%.3f %8.1f %8.1f %s" $arrival $x $y [iterm_name $iterm]]
+}
+close $listing
+
 # Insertion over every sink, skew over the registers
 set insertion_cap $::env(CLOCK_INSERTION_CAP)
 set skew_cap $::env(CLOCK_SKEW_CAP)
