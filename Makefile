@@ -18,8 +18,8 @@ export SCAN_CHAINS SCAN_CHAINS_PIX SCAN_ENABLE SCAN_OUT_BUFFER ASYNC_INPUTS
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SETUP_MARGIN LUT_CHANNEL_CELLS
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_TRUNK_BUFFER CTS_TRUNK_SPACING
 export CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_MACRO_REACH CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER HOLD_MARGIN
-export CTS_GATE_BUFFER CTS_GATE_CLUSTER_DIAMETER CTS_EARLY_GATES REPAIR_MAX_WIRE_LENGTH REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
-export CTS_SETUP_MARGIN DRT_HOLD_LIMIT
+export CTS_GATE_BUFFER CTS_GATE_CLUSTER_DIAMETER CTS_EARLY_GATES CTS_SKEW_TARGET CTS_DELAY_BUFFER REPAIR_MAX_WIRE_LENGTH REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
+export CTS_SETUP_MARGIN DRT_HOLD_LIMIT ECO_SETUP_MARGIN
 export GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN
 export DRT_END_ITERATION DRT_SETUP_LIMIT FILL_CELLS RCX_RULES
 
@@ -142,7 +142,7 @@ detail_place: $(DPL_DONE)
 place: $(DPL_DONE)
 
 # Clock tree, with the trunk and the SRAM clock branches
-CTS_KEY := $(call key,flow/openroad/cts.tcl flow/openroad/clock.tcl $(COMMON_TCL),$(DPL_KEY) $(DONT_USE_CELLS) $(ROOT_BUFFER) $(MACRO_HALO) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_REACH) $(CLOCK_MIN_ROUTING_LAYER) $(CLOCK_MAX_ROUTING_LAYER) $(CTS_GATE_BUFFER) $(CTS_GATE_CLUSTER_DIAMETER) $(CTS_EARLY_GATES))
+CTS_KEY := $(call key,flow/openroad/cts.tcl flow/openroad/clock.tcl $(COMMON_TCL),$(DPL_KEY) $(DONT_USE_CELLS) $(ROOT_BUFFER) $(MACRO_HALO) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_BUFFER_DISTANCE) $(CTS_TRUNK_BUFFER) $(CTS_TRUNK_SPACING) $(CTS_MACRO_BUFFER) $(CTS_MACRO_LEAD) $(CTS_MACRO_REACH) $(CLOCK_MIN_ROUTING_LAYER) $(CLOCK_MAX_ROUTING_LAYER) $(CTS_GATE_BUFFER) $(CTS_GATE_CLUSTER_DIAMETER) $(CTS_EARLY_GATES) $(CTS_SKEW_TARGET) $(CTS_DELAY_BUFFER))
 CTS_DONE := $(call stamp,cts,$(CTS_KEY))
 $(call forget,cts,$(BUILD_DIR)/odb/4_1_cts.odb)
 
@@ -173,14 +173,22 @@ $(call forget,detail_route,$(BUILD_DIR)/odb/5_2_detail_route.odb)
 $(DRT_DONE): | $(GRT_DONE)
 	$(call openroad_stage,detail_route,$@)
 
+# Timing ECO on the extracted wires of the routed design
+ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
+ECO_DONE := $(call stamp,eco,$(ECO_KEY))
+$(call forget,eco,$(BUILD_DIR)/odb/5_3_eco.odb)
+
+$(ECO_DONE): | $(DRT_DONE)
+	$(call openroad_stage,eco,$@)
+
 # Filler cells, final database, DEF, netlist and extracted timing
 FINAL_DIR := $(BUILD_DIR)/final
 FINAL_ODB := $(FINAL_DIR)/$(DESIGN_TOP).odb
-FINAL_KEY := $(call key,flow/openroad/final.tcl flow/openroad/clock.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(FILL_CELLS))
+FINAL_KEY := $(call key,flow/openroad/final.tcl flow/openroad/clock.tcl $(COMMON_TCL) $(RCX_RULES),$(ECO_KEY) $(FILL_CELLS))
 FINAL_DONE := $(call stamp,final,$(FINAL_KEY))
 $(call forget,final,$(FINAL_ODB))
 
-$(FINAL_DONE): | $(DRT_DONE)
+$(FINAL_DONE): | $(ECO_DONE)
 	$(call openroad_stage,final,$@)
 
 # GDS, streamed by KLayout from the final DEF
@@ -201,15 +209,58 @@ $(GDS_DONE): | $(FINAL_DONE)
 	@touch $@
 	@echo "[flow] gds: done"
 
-.PHONY: cts cts_repair global_route detail_route fill final gds route
+.PHONY: cts cts_repair global_route detail_route eco fill final gds route
 cts: $(CTS_DONE)
 cts_repair: $(CTS_REPAIR_DONE)
 global_route: $(GRT_DONE)
 detail_route: $(DRT_DONE)
+eco: $(ECO_DONE)
 fill: $(FINAL_DONE)
 final: $(FINAL_DONE)
 gds: $(GDS_DONE)
 route: $(GDS_DONE)
+
+# Hand-off views: GDS, abstract, netlist, parasitics, constraints by mode and
+# a timing model for each corner, written one corner a session
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+.PHONY: views
+views: $(GDS_DONE)
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "[views] $$corner: started"; \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+	    TYP_LIB=$(TYP_LIB) SRAM_DIR=$(SRAM_DIR) $(OPENROAD) flow/openroad/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_$$corner.log; echo "[views] $$corner: FAILED"; exit 1; }; \
+	  grep '^\[views\]' $(LOG_DIR)/views_$$corner.log; \
+	done
+	@cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+
+# Supply feed points of the IR-drop check, written into the sign-off
+# configuration from the power grid's TopMetal1 straps
+CHIP_STRAP_PITCH := 151.2
+.PHONY: power-sources
+power-sources: $(PDN_DONE)
+	@CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) POWER_ODB=$(BUILD_DIR)/odb/2_4_pdn.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml \
+	  $(OPENROAD) flow/scripts/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/power_sources.log; exit 1; }
+	@grep '^\[power\]' $(LOG_DIR)/power_sources.log
+	@sed -i -e '/^# power sources begin$$/,/^# power sources end$$/{//!d}' \
+	  -e '/^# power sources begin$$/r $(BUILD_DIR)/power_sources.toml' signoff/amaranth_dmr.toml
+
+# The committed feed points must match the power grid as built
+.PHONY: power-sources-check
+power-sources-check: $(PDN_DONE)
+	@CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) POWER_ODB=$(BUILD_DIR)/odb/2_4_pdn.odb POWER_SOURCES=$(BUILD_DIR)/power_sources.toml \
+	  $(OPENROAD) flow/scripts/power_sources.tcl > $(LOG_DIR)/power_sources.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/power_sources.log; exit 1; }
+	@sed -n '/^# power sources begin$$/,/^# power sources end$$/{//!p}' signoff/amaranth_dmr.toml > $(BUILD_DIR)/power_sources.committed
+	@if cmp -s $(BUILD_DIR)/power_sources.toml $(BUILD_DIR)/power_sources.committed; then \
+	  echo "[power] feed points in signoff/amaranth_dmr.toml match the power grid"; \
+	else \
+	  echo "[power] FAIL: feed points in signoff/amaranth_dmr.toml are stale, run make power-sources"; exit 1; \
+	fi
 
 # Clock insertion delay and skew, one corner a session
 CLOCK_REPORT_ODB ?= $(FINAL_ODB)
@@ -399,6 +450,25 @@ scan-shift-selftest: scan-shift-build
 	else \
 	  echo "[selftest] FAIL: a wrong chain length passed"; exit 1; \
 	fi
+
+# Sign-off from a clean checkout: every result rebuilt, then the command and
+# the project's own checks. Every step runs, and any failure fails the target.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in route views power-sources-check synth-sky130 time-sky130 clock-report \
+	    "scan-shift scan-shift-selftest SCAN_ODB=$(FINAL_ODB)" xcheck check-instance-map \
+	    "compare-netlists COMPARE_IHP_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v"; do \
+	  echo "[signoff] make $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "[signoff] FAIL: make $$step"; status=1; }; \
+	done; \
+	for config in amaranth_dmr amaranth_dmr_sky130; do \
+	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(LOG_DIR)/signoff_$$config.log 2>&1 \
+	    || { echo "[signoff] FAIL: signoff run signoff/$$config.toml"; status=1; }; \
+	  tail -1 $(LOG_DIR)/signoff_$$config.log; \
+	done; \
+	exit $$status
 
 # Continuous integration, as the README states
 .PHONY: ci

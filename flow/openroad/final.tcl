@@ -2,7 +2,7 @@
 
 source flow/openroad/common.tcl
 source flow/openroad/clock.tcl
-load_tree_checkpoint 5_2_detail_route
+load_tree_checkpoint 5_3_eco
 
 # Fill the gaps in the rows with filler cells only. Decap cells would
 # break Metal1 spacing to the routed wires.

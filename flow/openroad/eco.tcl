@@ -1,0 +1,101 @@
+# amaranth-dmr timing ECO on the routed design
+
+source flow/openroad/common.tcl
+source flow/openroad/clock.tcl
+source flow/openroad/route.tcl
+load_tree_checkpoint 5_2_detail_route
+
+# Time on the extracted wires, one rule set for both corners as the final
+# stage reads them
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [report_file $name.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_extracted eco_before
+lassign [report_held_timing eco_before [report_file eco_before.timing.rpt]] setup tns hold
+
+# Note where every instance stands and what every net connects
+proc net_signature {net} {
+  set ids {}
+  foreach iterm [$net getITerms] {
+    lappend ids [[$iterm getInst] getId]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $ids]
+}
+array set before_place {}
+foreach inst [[block] getInsts] {
+  set before_place([$inst getId]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+array set before_net {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  set before_net([$net getId]) [net_signature $net]
+}
+
+# Repair on the extracted wires. Setup is repaired in the functional view,
+# since sign-off holds scan_en and test_mode there, and hold in the free
+# view, which covers both modes.
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+set ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $ports
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_case_analysis $ports
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net whose pins were added, moved or resized
+set touched {}
+foreach inst [[block] getInsts] {
+  set id [$inst getId]
+  if {[info exists before_place($id)] && $before_place($id) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getId] $net
+    }
+  }
+}
+foreach net [[block] getNets] {
+  if {[$net isSpecial]} continue
+  set id [$net getId]
+  if {[info exists before_net($id)] && $before_net($id) eq [net_signature $net]} continue
+  dict set touched $id $net
+}
+set rewired 0
+dict for {id net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
+  }
+}
+stage_note "eco: [dict size $touched] nets changed, $rewired routed nets taken up for routing again"
+
+# Route the changed nets, then repair the antennas that they bring
+global_route -end_incremental -congestion_report_file [report_file congestion_eco.rpt]
+set drc_report [report_file eco_drc.rpt]
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)]
+detailed_route {*}$route_args
+set antennas [antenna_violations]
+if {$antennas} {
+  stage_note "$antennas antenna violations after the ECO route"
+  if {[repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
+    detailed_route {*}$route_args
+  }
+  set antennas [antenna_violations]
+}
+stage_note "eco: [count_route_violations $drc_report] router violations, $antennas antenna violations"
+
+global_connect
+require_supplies
+read_extracted eco_after
+report_held_timing eco_after [report_file eco_after.timing.rpt]
+report_utilization_summary
+save_checkpoint 5_3_eco
