@@ -47,7 +47,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 define openroad_stage
 	@mkdir -p $(KEY_DIR) $(LOG_DIR) $(BUILD_DIR)/odb $(BUILD_DIR)/reports
 	@echo "[flow] $(1): started"
-	@$(OPENROAD) flow/openroad/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; echo "[flow] $(1): FAILED, see $(LOG_DIR)/$(1).log"; exit 1; }
+	@THREADS=$(or $(3),$(THREADS)) openroad -no_init -no_splash -exit -threads $(or $(3),$(THREADS)) flow/openroad/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || { tail -40 $(LOG_DIR)/$(1).log; echo "[flow] $(1): FAILED, see $(LOG_DIR)/$(1).log"; exit 1; }
 	@grep -E '^\[flow\]' $(LOG_DIR)/$(1).log || true
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(LOG_DIR)/$(1).log || { echo "[flow] $(1): FAILED, a constraint matches nothing"; exit 1; }
 	@rm -f $(KEY_DIR)/$(1).*
@@ -166,20 +166,20 @@ $(GRT_DONE): | $(CTS_REPAIR_DONE)
 	$(call openroad_stage,global_route,$@)
 
 # Detailed route
-DRT_KEY := $(call key,flow/openroad/detail_route.tcl flow/openroad/mode_timing.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL),$(GRT_KEY) $(DRT_END_ITERATION) $(DRT_SETUP_LIMIT) $(DRT_HOLD_LIMIT))
+DRT_KEY := $(call key,flow/openroad/detail_route.tcl flow/openroad/mode_timing.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL),$(GRT_KEY) $(ROUTE_THREADS) $(DRT_END_ITERATION) $(DRT_SETUP_LIMIT) $(DRT_HOLD_LIMIT))
 DRT_DONE := $(call stamp,detail_route,$(DRT_KEY))
 $(call forget,detail_route,$(BUILD_DIR)/odb/5_2_detail_route.odb)
 
 $(DRT_DONE): | $(GRT_DONE)
-	$(call openroad_stage,detail_route,$@)
+	$(call openroad_stage,detail_route,$@,$(ROUTE_THREADS))
 
 # Timing ECO on the extracted wires of the routed design
-ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
+ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
 ECO_DONE := $(call stamp,eco,$(ECO_KEY))
 $(call forget,eco,$(BUILD_DIR)/odb/5_3_eco.odb)
 
 $(ECO_DONE): | $(DRT_DONE)
-	$(call openroad_stage,eco,$@)
+	$(call openroad_stage,eco,$@,$(ROUTE_THREADS))
 
 # Filler cells, final database, DEF, netlist and extracted timing
 FINAL_DIR := $(BUILD_DIR)/final
@@ -489,3 +489,25 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Bench signatures of the IHP and sky130 netlists and of the RTL, run by run
+COMPARE_DIR := build/compare
+COMPARE_IHP_NETLIST ?= $(IHP_NETLIST)
+COMPARE_SKY130_NETLIST ?= $(SKY130_NETLIST)
+COMPARE := tclsh flow/scripts/compare_netlists.tcl $(COMPARE_DIR) designs/amaranth_dmr.json
+.PHONY: compare-netlists compare-netlists-selftest
+compare-netlists:
+	@$(COMPARE) ihp=$(COMPARE_IHP_NETLIST) sky130=$(COMPARE_SKY130_NETLIST) rtl
+
+# The sky130 netlist with one output flop rewired must fail
+compare-netlists-selftest:
+	@mkdir -p $(COMPARE_DIR)
+	@sed -f tests/cases/compare_output_rewired.sed $(COMPARE_SKY130_NETLIST) > $(COMPARE_DIR)/sky130_rewired.v
+	@! cmp -s $(COMPARE_SKY130_NETLIST) $(COMPARE_DIR)/sky130_rewired.v || { echo "[selftest] FAIL: the sed changed nothing"; exit 1; }
+	@$(COMPARE) ihp=$(COMPARE_IHP_NETLIST) sky130_rewired=$(COMPARE_DIR)/sky130_rewired.v | tee $(COMPARE_DIR)/selftest.log \
+	  && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^\[compare\] FAIL' $(COMPARE_DIR)/selftest.log; then \
+	  echo "[selftest] ok: the rewired sky130 netlist fails the comparison"; \
+	else \
+	  echo "[selftest] FAIL: the rewired sky130 netlist was not caught"; exit 1; \
+	fi

@@ -21,7 +21,9 @@ The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
 ``VSS``, 4 um wide at a 75.6 um pitch). TopMetal2 is left empty, so you
 feed the block with horizontal TopMetal2 straps that cross the TopMetal1
 straps and drop vias where they cross. The IR-drop figure of the block is
-taken with that feed.
+taken with that feed, with VDD and VSS straps in pairs every 151.2 um. A
+wider pitch than that raises the drop, so check the figure again if the
+chip's grid is coarser.
 
 Clocks
 ------

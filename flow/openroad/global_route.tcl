@@ -38,6 +38,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_hold.rpt]
 report_routed_timing global_route_hold
 
+# Repair slew and setup behind the hold buffers. A delay cell that the hold
+# repair puts at a driver shared by a scan input and a long functional wire
+# drives that wire itself (a 1.7 ns slew into a lane's gain register).
+estimate_parasitics -global_routing
+repair_signal_nets
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_slew.rpt]
+report_routed_timing global_route_slew
+
 # Protect the long nets against antennas before any filler goes in
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
