@@ -7,8 +7,8 @@ load_tree_checkpoint 5_2_detail_route
 
 # Time on the extracted wires, one rule set for both corners as the final
 # stage reads them
+define_process_corner -ext_model_index 0 X
 proc read_extracted {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [report_file $name.spef]
   write_spef $spef
