@@ -174,7 +174,7 @@ $(DRT_DONE): | $(GRT_DONE)
 	$(call openroad_stage,detail_route,$@,$(ROUTE_THREADS))
 
 # Timing ECO on the extracted wires of the routed design
-ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
+ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/extract.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
 ECO_DONE := $(call stamp,eco,$(ECO_KEY))
 $(call forget,eco,$(BUILD_DIR)/odb/5_3_eco.odb)
 
@@ -229,12 +229,12 @@ views: $(GDS_DONE)
 	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
 	@for corner in $(VIEW_CORNERS); do \
 	  echo "[views] $$corner: started"; \
-	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_ODB=$(FINAL_ODB) VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).$$corner.spef \
 	    TYP_LIB=$(TYP_LIB) SRAM_DIR=$(SRAM_DIR) $(OPENROAD) flow/openroad/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/views_$$corner.log; echo "[views] $$corner: FAILED"; exit 1; }; \
 	  grep '^\[views\]' $(LOG_DIR)/views_$$corner.log; \
 	done
-	@cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).spef $(VIEWS_DIR)/
+	@cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).*.spef $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 
 # Supply feed points of the IR-drop check, written into the sign-off
@@ -499,15 +499,19 @@ COMPARE := tclsh flow/scripts/compare_netlists.tcl $(COMPARE_DIR) designs/amaran
 compare-netlists:
 	@$(COMPARE) ihp=$(COMPARE_IHP_NETLIST) sky130=$(COMPARE_SKY130_NETLIST) rtl
 
-# The sky130 netlist with one output flop rewired must fail
+# The sky130 netlist with grid_ready throttled must fail, and at least one
+# run must differ by its signature alone, with the bench passing
+COMPARE_CASE := tests/cases/compare_grid_ready_throttled.sed
 compare-netlists-selftest:
 	@mkdir -p $(COMPARE_DIR)
-	@sed -f tests/cases/compare_output_rewired.sed $(COMPARE_SKY130_NETLIST) > $(COMPARE_DIR)/sky130_rewired.v
-	@! cmp -s $(COMPARE_SKY130_NETLIST) $(COMPARE_DIR)/sky130_rewired.v || { echo "[selftest] FAIL: the sed changed nothing"; exit 1; }
-	@$(COMPARE) ihp=$(COMPARE_IHP_NETLIST) sky130_rewired=$(COMPARE_DIR)/sky130_rewired.v | tee $(COMPARE_DIR)/selftest.log \
+	@sed -f $(COMPARE_CASE) $(COMPARE_SKY130_NETLIST) > $(COMPARE_DIR)/sky130_throttled.v
+	@! cmp -s $(COMPARE_SKY130_NETLIST) $(COMPARE_DIR)/sky130_throttled.v || { echo "[selftest] FAIL: $(COMPARE_CASE) changed nothing"; exit 1; }
+	@$(COMPARE) ihp=$(COMPARE_IHP_NETLIST) sky130_throttled=$(COMPARE_DIR)/sky130_throttled.v | tee $(COMPARE_DIR)/selftest.log \
 	  && status=0 || status=$$?; \
-	if [ $$status -ne 0 ] && grep -q '^\[compare\] FAIL' $(COMPARE_DIR)/selftest.log; then \
-	  echo "[selftest] ok: the rewired sky130 netlist fails the comparison"; \
+	if [ $$status -eq 0 ] || ! grep -q '^\[compare\] FAIL' $(COMPARE_DIR)/selftest.log; then \
+	  echo "[selftest] FAIL: the throttled sky130 netlist did not fail the comparison"; exit 1; \
+	elif ! grep -q '^\[compare\] run .*, differ$$' $(COMPARE_DIR)/selftest.log; then \
+	  echo "[selftest] FAIL: the throttled sky130 netlist was caught only by the bench, no signature differed"; exit 1; \
 	else \
-	  echo "[selftest] FAIL: the rewired sky130 netlist was not caught"; exit 1; \
+	  echo "[selftest] ok: the throttled sky130 netlist fails, with $$(grep -c ', differ$$' $(COMPARE_DIR)/selftest.log) of its runs caught by signature alone"; \
 	fi

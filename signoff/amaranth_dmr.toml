@@ -6,11 +6,12 @@ patience = 4
 [vars]
 design_json = "designs/amaranth_dmr.json"
 layout_odb = "build/amaranth_dmr/final/amaranth_dmr.odb"
+gds_file = "build/amaranth_dmr/final/amaranth_dmr.gds"
 
 [files]
 synth = "build/amaranth_dmr/synth/amaranth_dmr.v"
 odb = "$layout_odb"
-gds = "build/amaranth_dmr/final/amaranth_dmr.gds"
+gds = "$gds_file"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

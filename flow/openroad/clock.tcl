@@ -124,7 +124,8 @@ proc build_trunk {net points spacing master_name} {
   set index 0
   foreach place $places {
     lassign $place x y
-    set buffer [odb::dbInst_create [block] $master "clock_trunk_$index"]
+    # An instance named like a net makes the SPEF's node names ambiguous
+    set buffer [odb::dbInst_create [block] $master "clock_trunk_buffer_$index"]
     set out [odb::dbNet_create [block] "clock_trunk_$index"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $previous
@@ -448,5 +449,52 @@ proc delay_early_leaves {root_net target master_name rounds} {
     if {!$added} break
   }
   estimate_parasitics -placement
+  return $count
+}
+
+# Split each clock buffer's net that drives more loads than the kit's
+# fanout limit. Copies of the driver, fed from its own input, take the
+# loads in slices from west to east, so no buffer stage is added.
+proc split_wide_clock_nets {root_net limit} {
+  set count 0
+  foreach net [clock_nets_below $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match *_buf_* [$master getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads [list [lindex [iterm_center $iterm] 0] $iterm]
+      }
+    }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$groups < 2} continue
+    set loads [lsort -real -index 0 $loads]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set input [[$inst findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+      set slice [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set copy [odb::dbInst_create [block] $master "clock_split_buffer_$count"]
+      set out [odb::dbNet_create [block] "clock_split_$count"]
+      $out setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [buffer_output $copy] connect $out
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach entry $slice {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $out
+        lassign [iterm_center $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      $copy setLocation [dbu [expr {$sum_x / [llength $slice]}]] [dbu [expr {$sum_y / [llength $slice]}]]
+      $copy setPlacementStatus PLACED
+      incr count
+    }
+  }
   return $count
 }

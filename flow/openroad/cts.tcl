@@ -82,6 +82,7 @@ clock_tree_synthesis -root_buf $::env(ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS)
 foreach net [lrange $trunk_nets 1 end-1] {
   unbuffer_clock_net $net
 }
+stage_note "[split_wide_clock_nets [lindex $trunk_nets 0] $::env(CTS_CLUSTER_SIZE)] clock buffers copied to keep every clock net within $::env(CTS_CLUSTER_SIZE) loads"
 detailed_placement
 
 # Time with the tree from here on

@@ -5,18 +5,17 @@ source flow/openroad/clock.tcl
 source flow/openroad/route.tcl
 load_tree_checkpoint 5_2_detail_route
 
-# Time on the extracted wires, one rule set for both corners as the final
-# stage reads them
-define_process_corner -ext_model_index 0 X
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [report_file $name.spef]
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Time on the extracted wires, at the maximum RC corner for setup and the
+# minimum for hold
+set spef [report_file eco_before.CORNER.spef]
+set log [report_file eco_extract.log]
+if {[catch {exec env EXTRACT_CHECKPOINT=5_2_detail_route EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+      -threads $::env(THREADS) flow/openroad/extract.tcl > $log 2>@1} message]} {
+  error "extraction failed, see $log: $message"
 }
-read_extracted eco_before
+foreach corner {slow fast} {
+  read_spef -corner $corner [string map [list CORNER $corner] $spef]
+}
 lassign [report_held_timing eco_before [report_file eco_before.timing.rpt]] setup tns hold
 
 # Note where every instance stands and what every net connects
@@ -42,12 +41,26 @@ foreach net [[block] getNets] {
 # view, which covers both modes.
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+repair_signal_nets
 set ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis $ports
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize the new and resized cells only, so that the rest keep their wires
+set locked {}
+foreach inst [[block] getInsts] {
+  set id [$inst getId]
+  if {![info exists before_place($id)] || [lindex $before_place($id) 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Take the wires off every net whose pins were added, moved or resized
@@ -95,7 +108,5 @@ stage_note "eco: [count_route_violations $drc_report] router violations, $antenn
 
 global_connect
 require_supplies
-read_extracted eco_after
-report_held_timing eco_after [report_file eco_after.timing.rpt]
 report_utilization_summary
 save_checkpoint 5_3_eco

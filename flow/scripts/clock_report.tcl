@@ -52,7 +52,13 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  clock_note "parasitics extracted from the routed wires"
+  # Scale the nominal rules to this corner's RC, as sign-off does
+  set factor [expr {$corner eq "slow" ? 1.12 : 0.88}]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  set spef $::env(BUILD_DIR)/reports/clock_report_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  clock_note "parasitics extracted from the routed wires, capacitance times $factor"
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_clock_layers
