@@ -215,6 +215,13 @@ module amaranth_dmr_tb;
   longint active_accepts;
   longint active_stalls;
 
+  // output signature, for comparing netlists run by run. Words are folded in
+  // through mix(), which is one to one, so one changed word always shows.
+  logic [31:0] pixel_signature;
+  logic [31:0] ring_signature;
+  longint signature_beats;
+  longint signature_nibbles;
+
   // ---------------------------------------------------------------------------
   // Ring-side state and register model
   // ---------------------------------------------------------------------------
@@ -441,8 +448,15 @@ module amaranth_dmr_tb;
       return;
     end
 
+    // both ready outputs go into the signature at every edge out of reset
+    pixel_signature = mix(pixel_signature ^ {30'd0, grid_ready, px_in_ready});
+
     // output beats, in order and at the fixed latency
     if (px_out_valid === 1'b1) begin
+      pixel_signature = mix(pixel_signature ^ px_out_data[31:0]);
+      pixel_signature = mix(pixel_signature ^ px_out_data[63:32]);
+      pixel_signature = mix(pixel_signature ^ {px_out_data[71:64], 24'(pix_edge)});
+      signature_beats++;
       if (expect_edge.size() == 0) begin
         fail("px_out_valid high with no beat in flight");
       end else begin
@@ -803,6 +817,8 @@ module amaranth_dmr_tb;
       frame_index = -1;
       return;
     end
+    ring_signature = mix(ring_signature ^ 32'(ring_out));
+    signature_nibbles++;
 
     nibble = ring_sent;
     expected = nibble;
@@ -2204,6 +2220,7 @@ module amaranth_dmr_tb;
     if (beats_out == 0)
       fail("bench: the run carried no pixel traffic");
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("SIGNATURE %s %h %0d %h %0d", test_name, pixel_signature, signature_beats, ring_signature, signature_nibbles);
     note($sformatf("%0d beats checked, %0d strobes taken, %0d ignored, %0d pixel cycles", beats_out, strobes_taken,
                    strobes_ignored, pix_edge));
     if (error_count == 0)
@@ -2291,6 +2308,10 @@ module amaranth_dmr_tb;
     active_valid_cycles = 0;
     active_accepts = 0;
     active_stalls = 0;
+    pixel_signature = '1;
+    ring_signature = '1;
+    signature_beats = 0;
+    signature_nibbles = 0;
     ring_in_reset = 0;
     ring_served_edge = 64'h7FFF_FFFF_FFFF_FFFF;
     ring_pin_time = -1.0e9;

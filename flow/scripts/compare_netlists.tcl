@@ -120,7 +120,8 @@ proc build_design {name source} {
     }
   }
 
-  # Reuse a build whose command and sources are unchanged
+  # Reuse a build whose command and sources are unchanged. FUNCTIONAL picks
+  # the view of the IHP SRAM models without timing checks.
   set sources [concat $models $files $bench_files]
   set command [list verilator --cc --exe --main --timing --timescale $timescale -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL \
@@ -180,9 +181,9 @@ foreach argument [lrange $argv 2 end] {
 }
 
 # Name each run after its plusargs
-set runs {}
+set runs [dict create]
 foreach plusargs $run_plusargs {
-  lappend runs [string map {"+test=" "" " +" "," "+" ""} $plusargs] $plusargs
+  dict set runs [string map {"+test=" "" " +" "," "+" ""} $plusargs] $plusargs
 }
 
 # Judge one run from its log and exit code
@@ -256,7 +257,8 @@ proc start_runs {} {
   }
 }
 
-# Run every run of every design, four at a time
+# Run every run of every design, four at a time. A run gets ten minutes,
+# about seven times the slowest seen (full_frame on a routed netlist, 84 s).
 set run_seconds 600
 set results [dict create]
 set waiting {}
@@ -275,7 +277,7 @@ foreach {run plusargs} $runs {
 set running 0
 set finished 0
 set start [clock seconds]
-puts "\[compare\] $expected runs of [llength $runs] plusargs on [join $names {, }], four at a time"
+puts "\[compare\] $expected runs, [dict size $runs] on each of [join $names {, }], four at a time"
 start_runs
 while {$finished < $expected} {
   vwait finished
@@ -311,8 +313,8 @@ foreach {run plusargs} $runs {
 }
 
 if {$failed == 0} {
-  puts "\[compare\] PASS: [llength $runs] runs equal on [join $names {, }]"
+  puts "\[compare\] PASS: [dict size $runs] runs equal on [join $names {, }]"
 } else {
-  puts "\[compare\] FAIL: $failed of [llength $runs] runs differ or failed"
+  puts "\[compare\] FAIL: $failed of [dict size $runs] runs differ or failed"
   exit 1
 }
