@@ -19,7 +19,7 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SETUP_MARGIN LUT_CHANNE
 export CTS_BUFFERS CTS_CLUSTER_SIZE CTS_BUFFER_DISTANCE CTS_TRUNK_BUFFER CTS_TRUNK_SPACING
 export CTS_MACRO_BUFFER CTS_MACRO_LEAD CTS_MACRO_REACH CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER HOLD_MARGIN
 export CTS_GATE_BUFFER CTS_GATE_CLUSTER_DIAMETER CTS_EARLY_GATES CTS_SKEW_TARGET CTS_DELAY_BUFFER REPAIR_MAX_WIRE_LENGTH REPAIR_SLEW_MARGIN REPAIR_CAP_MARGIN
-export CTS_SETUP_MARGIN DRT_HOLD_LIMIT ECO_SETUP_MARGIN
+export CTS_SETUP_MARGIN DRT_HOLD_LIMIT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS ANTENNA_DIODE ANTENNA_ITERATIONS ANTENNA_RATIO_MARGIN
 export DRT_END_ITERATION DRT_SETUP_LIMIT FILL_CELLS RCX_RULES
 
@@ -174,7 +174,7 @@ $(DRT_DONE): | $(GRT_DONE)
 	$(call openroad_stage,detail_route,$@,$(ROUTE_THREADS))
 
 # Timing ECO on the extracted wires of the routed design
-ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/extract.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(HOLD_MARGIN))
+ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/extract.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 ECO_DONE := $(call stamp,eco,$(ECO_KEY))
 $(call forget,eco,$(BUILD_DIR)/odb/5_3_eco.odb)
 
@@ -454,6 +454,9 @@ scan-shift-selftest: scan-shift-build
 # Sign-off from a clean checkout: every result rebuilt, then the command and
 # the project's own checks. Every step runs, and any failure fails the target.
 SIGNOFF_OUT := build/signoff
+# The sky130 reference is synthesized only, so it takes the checks that a
+# synthesized netlist can answer
+SKY130_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,record
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -463,11 +466,12 @@ signoff:
 	  echo "[signoff] make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "[signoff] FAIL: make $$step"; status=1; }; \
 	done; \
-	for config in amaranth_dmr amaranth_dmr_sky130; do \
-	  signoff run signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(LOG_DIR)/signoff_$$config.log 2>&1 \
-	    || { echo "[signoff] FAIL: signoff run signoff/$$config.toml"; status=1; }; \
-	  tail -1 $(LOG_DIR)/signoff_$$config.log; \
-	done; \
+	signoff run signoff/amaranth_dmr.toml --out $(SIGNOFF_OUT)/amaranth_dmr > $(LOG_DIR)/signoff_amaranth_dmr.log 2>&1 \
+	  || { echo "[signoff] FAIL: signoff run signoff/amaranth_dmr.toml"; status=1; }; \
+	tail -1 $(LOG_DIR)/signoff_amaranth_dmr.log; \
+	signoff run signoff/amaranth_dmr_sky130.toml --only $(SKY130_CHECKS) --out $(SIGNOFF_OUT)/amaranth_dmr_sky130 \
+	  > $(LOG_DIR)/signoff_amaranth_dmr_sky130.log 2>&1 || { echo "[signoff] FAIL: signoff run signoff/amaranth_dmr_sky130.toml"; status=1; }; \
+	tail -1 $(LOG_DIR)/signoff_amaranth_dmr_sky130.log; \
 	exit $$status
 
 # Continuous integration, as the README states

@@ -8,7 +8,9 @@ from run 6 on. Timing is at the slow corner with ideal clocks, and hold at
 the fast corner before any hold repair. Overflow is global placement's
 final density overflow. From run 7 on, timing is with the built tree on
 the global routes, hold is after repair, and overflow is global route's.
-No run has been routed in detail, so there is no DRC count yet.
+From run 10 on, timing is sign-off's on the extracted wires where the run
+reached it, and the DRC count gives the router's markers and KLayout's
+faults.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +115,14 @@ No run has been routed in detail, so there is no DRC count yet.
      - not routed
      - 1,104,195
      - ``r09_clock_gates_and_functional_gate.rst``
+   * - 10
+     - ``65d47d6``, 3 planes
+     - GDS, then sign-off without the bench; the trunk buffers' names broke
+       the netlist and the ECO opened the trunk nets
+     - -0.371 (sign-off, extracted)
+     - -4.1
+     - +0.043
+     - 0 (global route)
+     - 0 (router), 5 (KLayout, Metal5 area)
+     - 1,116,702
+     - ``r10_first_detailed_route.rst``

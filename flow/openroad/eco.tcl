@@ -46,7 +46,7 @@ set ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis $ports
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells only, so that the rest keep their wires
 set locked {}
@@ -80,6 +80,13 @@ foreach net [[block] getNets] {
   set id [$net getId]
   if {[info exists before_net($id)] && $before_net($id) eq [net_signature $net]} continue
   dict set touched $id $net
+}
+# Route the nets with a non-default rule (the trunk) again from scratch.
+# Patched in place by the router, they came back open at the trunk buffers.
+foreach net [[block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched [$net getId] $net
+  }
 }
 set rewired 0
 dict for {id net} $touched {
