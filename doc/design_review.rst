@@ -102,8 +102,9 @@ Plan review
      - medium
      - Each SRAM clock is tapped about 0.6 ns ahead of the registers around
        it.
-     - run 7: SRAM clocks 0.57 to 0.62 ns ahead of their registers at the
-       slow corner; hold at the macro pins not yet signed off
+     - run 12: SRAM clocks 0.52 to 0.76 ns ahead of their registers at the
+       slow corner on the routed wires, and sign-off's hold passes at every
+       corner in both modes
    * - R12
      - The LUT pin channel cannot hold the LUT logic at 80 um.
      - medium
@@ -134,8 +135,9 @@ Plan review
      - none
      - No change. A project script measures the latest arrival and the skew
        at every register and macro clock pin.
-     - ``make clock-report`` at every corner (run 7: slow insertion
-       3.02 ns, over the cap)
+     - ``make clock-report`` at every corner (run 12 on the routed wires:
+       insertion 3.55 ns and skew 1.40 ns at slow, both over their caps,
+       listed in ``tb/pending``)
 
 Second review
 -------------

@@ -56,3 +56,47 @@ spacing rule, in place. Run 12 takes the wires off every net with a
 non-default rule in the ECO and routes them again from scratch, as the
 first detailed route did, and raises the ECO's margins to 0.3 ns for setup
 and 0.1 ns for hold.
+
+Run 12
+------
+
+Run 12 is run 11's detailed route with the changed ECO. The ECO rerouted
+788 nets, the trunk among them, with no router or antenna violation left::
+
+  [flow] eco: 1488 nets changed, 788 routed nets taken up for routing again
+  [flow] final, scan_en and test_mode at 0: setup WNS -0.254 ns, TNS -0.5 ns, hold WNS 0.065 ns (fast), 0.238 ns (slow)
+
+In sign-off, routing, parasitics and hold now pass in both modes at every
+corner. Static IR drop is 0.07% on VDD and 0.06% on VSS, fed at the 244 and
+211 points where the chip's TopMetal2 straps cross the block's TopMetal1
+straps. The routed IHP netlist gives the same output signatures as the
+sky130 netlist and the RTL on all ten bench runs, and the scan shift passes
+through every chain of the routed netlist.
+
+Setup misses by 0.254 ns on 4 endpoints, the builder's write-data
+registers in the LUT channel. Repair left a chain of ``sg13g2_buf_1``
+fanout buffers, each driving about 100 fF, on the way::
+
+     2   39.8019    0.2633    0.4946    2.7390 ^ u_builder.stage_valid[7]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     5   98.0308    0.6213    0.6270    3.3660 ^ fanout8835/X (sg13g2_buf_1)
+     8  106.4293    0.6707    0.5886    4.2822 ^ fanout13733/X (sg13g2_buf_1)
+     2  100.4777    0.6335    0.5422    6.1288 ^ wire13701/X (sg13g2_buf_1)
+
+``make clock-report`` on the extracted routed wires shows the tree well
+over its caps, where the placement estimate had it under them::
+
+  [clock] FAIL insertion 3.554 ns (cap 2.700) at g_lane\[0\].u_lane.s5_gray\[5\]$_DFF_P_/CLK, 6152 registers and 9 SRAM clock pins
+  [clock] FAIL register skew 1.396 ns (cap 0.600), earliest 2.157 ns at g_lane\[4\].u_lane.s9_product_low\[11\]$_DFF_P_/CLK
+  [clock] FAIL register skew 0.796 ns (cap 0.600), earliest 0.990 ns at access_wdata\[15\]$_DFFE_PN0P_/CLK
+
+Of the 176 registers later than 2.8 ns, nearly all are lane 0's, placed
+from x = 31 to 1777 um across the south band, so the leaf wires of lane 0's
+gated trees are long. The same wires give the 69 clock pins over 150 ps at
+the typical corner. The SRAM leads stay within 0.52 to 0.76 ns. Keeping
+each lane's pipeline together in placement is the next change.
+
+A build started at two threads by mistake overwrote the checkpoints from
+the floorplan to the repair after the tree, so the ECO, final and GDS
+stages of run 12 were run by hand with the flow's own scripts and settings
+on run 11's detailed route, which the four-thread run had made. ``make
+route`` from a clean checkout has not yet repeated run 12 in one pass.

@@ -126,3 +126,23 @@ faults.
      - 0 (router), 5 (KLayout, Metal5 area)
      - 1,116,702
      - ``r10_first_detailed_route.rst``
+   * - 11
+     - ``65d47d6``, 3 planes
+     - GDS and sign-off, stopped before DRC; the ECO opened the trunk
+     - -0.259 (sign-off)
+     - -0.8
+     - -0.023
+     - 0 (global route)
+     - 0 (router), trunk opens in sign-off
+     - 1,111,942
+     - ``r11_signoff_on_routed_design.rst``
+   * - 12
+     - ``65d47d6``, 3 planes
+     - GDS and full sign-off; setup, clock slew and SRAM output load open
+     - -0.254 (sign-off)
+     - -0.5
+     - +0.065 (flow, fast)
+     - 0 (global route)
+     - DRC_ROW
+     - 1,119,312
+     - ``r11_signoff_on_routed_design.rst``
