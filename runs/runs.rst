@@ -143,6 +143,6 @@ faults.
      - -0.5
      - +0.065 (flow, fast)
      - 0 (global route)
-     - DRC_ROW
+     - 0 (router), 0 (KLayout)
      - 1,119,312
      - ``r11_signoff_on_routed_design.rst``
