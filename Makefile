@@ -174,7 +174,7 @@ $(DRT_DONE): | $(GRT_DONE)
 	$(call openroad_stage,detail_route,$@,$(ROUTE_THREADS))
 
 # Timing ECO on the extracted wires of the routed design
-ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/extract.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+ECO_KEY := $(call key,flow/openroad/eco.tcl flow/openroad/extract.tcl flow/openroad/clock.tcl flow/openroad/route.tcl $(COMMON_TCL) $(RCX_RULES),$(DRT_KEY) $(ROUTE_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(CTS_MACRO_LEAD) $(CTS_MACRO_REACH))
 ECO_DONE := $(call stamp,eco,$(ECO_KEY))
 $(call forget,eco,$(BUILD_DIR)/odb/5_3_eco.odb)
 

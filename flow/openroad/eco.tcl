@@ -55,11 +55,13 @@ foreach iterm [clock_sinks $branch_net] {
 }
 set branch_latest 0.0
 set other_latest 0.0
+set register_arrivals {}
 foreach iterm [clock_sinks $port_net] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
   set arrival [rise_arrival [iterm_name $iterm]]
   if {$arrival eq ""} continue
+  dict set register_arrivals [iterm_name $iterm] [list $arrival {*}[iterm_center $iterm]]
   if {[dict exists $branch_pins [iterm_name $iterm]]} {
     set branch_latest [expr {max($branch_latest, $arrival)}]
   } else {
@@ -67,6 +69,51 @@ foreach iterm [clock_sinks $port_net] {
   }
 }
 set excess [expr {$branch_latest - $other_latest}]
+
+# Note, before the trim, what each SRAM clock tap leads: the registers
+# within CTS_MACRO_REACH of its pin, as the clock report takes them, and
+# the tap's source path up the tree, with the arrival at each driver
+set branch_chain {}
+set net [[[[block] findInst lut_channel_clock_buffer] findITerm A] getNet]
+while {$net ne "NULL"} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+  dict set branch_chain [$net getName] 1
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+set taps {}
+foreach buffer [[block] getInsts] {
+  if {![string match macro_clock_buffer_* [$buffer getName]]} continue
+  set pin ""
+  foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin $iterm
+    }
+  }
+  if {$pin eq ""} {
+    error "[$buffer getName] drives no SRAM clock pin"
+  }
+  lassign [iterm_center $pin] px py
+  set around {}
+  foreach {name entry} $register_arrivals {
+    lassign $entry arrival sx sy
+    if {abs($sx - $px) > $::env(CTS_MACRO_REACH) || abs($sy - $py) > $::env(CTS_MACRO_REACH)} continue
+    lappend around [list $arrival [dict exists $branch_pins $name]]
+  }
+  set sources {}
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL" && [llength $sources] < 8} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $branch_chain [$net getName]]} break
+    set arrival [rise_arrival [iterm_name $driver]]
+    if {$arrival eq ""} break
+    lappend sources [list [$net getName] $arrival [llength [$net getITerms]]]
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  lappend taps [list $buffer [iterm_name $pin] [rise_arrival [iterm_name $pin]] $around $sources]
+}
 set net [[[[block] findInst lut_channel_clock_buffer] findITerm A] getNet]
 set removed 0
 while {$excess > 0} {
@@ -93,6 +140,48 @@ while {$excess > 0} {
 }
 stage_note [format "eco: LUT channel branch %.3f ns against %.3f ns elsewhere, %d delay buffers taken out" \
   $branch_latest $other_latest $removed]
+set trimmed [expr {$branch_latest - $other_latest - $excess}]
+
+# Move each SRAM clock tap up its source path until it leads the
+# registers around it by the plan again. The trim moves the LUT channel's
+# registers and not the taps, which the tree stage had fed from the west
+# and east trees: run 16 left the six LUT SRAM clocks 0.24 to 0.32 ns
+# ahead of their registers against the planned 0.6. A tap moves only
+# upward, to a net at most 5 loads wide, and its buffer stays in place.
+foreach tap $taps {
+  lassign $tap buffer pin arrival around sources
+  if {$arrival eq "" || ![llength $around]} {
+    error "no timed clock arrival at or around $pin"
+  }
+  if {![llength $sources]} {
+    stage_note "eco: $pin is fed from the LUT channel's branch and moves with it"
+    continue
+  }
+  set sum 0.0
+  foreach entry $around {
+    lassign $entry register in_branch
+    set sum [expr {$sum + $register - ($in_branch ? $trimmed : 0.0)}]
+  }
+  set registers [expr {$sum / [llength $around]}]
+  set first [lindex $sources 0 1]
+  set best ""
+  foreach source $sources {
+    lassign $source name driven loads
+    if {[[block] findNet $name] eq "NULL" || ($name ne [lindex $sources 0 0] && $loads > 6)} continue
+    set reached [expr {$arrival - ($first - $driven)}]
+    set miss [expr {abs($registers - $reached - $::env(CTS_MACRO_LEAD))}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $name $reached]
+    }
+  }
+  lassign $best miss name reached
+  if {$name ne [lindex $sources 0 0]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[block] findNet $name]
+  }
+  stage_note [format "eco: %s %.3f ns ahead of its registers, tapped from %s for %.3f ns" \
+    $pin [expr {$registers - $arrival}] $name [expr {$registers - $reached}]]
+}
 
 repair_signal_nets
 set_case_analysis 0 [get_ports scan_en]
