@@ -188,3 +188,25 @@ faults.
      - 0 (router), 0 (KLayout)
      - 1,170,638
      - ``r15_closing_run.rst``
+   * - 17
+     - ``65d47d6``, 3 planes
+     - GDS from run 16's detailed route; clock report passes, sign-off's
+       slack, clocks and electrical checks pass
+     - +0.175 (sign-off)
+     - 0.0
+     - +0.053 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,169,909
+     - ``r17_sram_clock_taps.rst``
+   * - 18
+     - ``65d47d6``, 3 planes
+     - GDS, ``make signoff`` from a clean clone: SIGNOFF PASS, every project
+       check passes
+     - +0.175 (sign-off)
+     - 0.0
+     - +0.053 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router), 0 (KLayout)
+     - 1,169,909
+     - ``r17_sram_clock_taps.rst``
