@@ -71,12 +71,40 @@ mode, and the worst path is now one into a LUT SRAM::
 At the fast corner the channel's branch runs through twelve delay buffers
 of 0.04 ns each, so the lead there is only 0.15 ns, and the SRAM's hold
 time is 0.35 ns. The ECO repairs hold with a margin of 0.1 ns
-(``ECO_HOLD_MARGIN``) and reported no hold miss against it, yet the routed
-wires give 0.053 ns. The likely cause, found by reasoning and not
-measured, is that the ECO times each moved tap's source net without its
-wire once the net's loads no longer match its extracted parasitics, and
-so sees those SRAM clocks early. Hold is met at every corner in both
-modes, so nothing was changed for it.
+(``ECO_HOLD_MARGIN``), yet the routed wires give 0.053 ns. A probe ran the
+ECO's steps up to the tap move on run 18's detailed route and its
+extracted wires, and read this path at the fast corner before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - ECO, before repair
+     - Sign-off
+   * - Launch clock at ``ctl_lut_wdata[95]``
+     - 0.997 ns
+     - 0.999 ns
+   * - Clock to output of ``ctl_lut_wdata[95]``
+     - 0.252 ns
+     - 0.209 ns
+   * - Data at ``A_DIN[31]``
+     - 1.347 ns
+     - 1.291 ns
+   * - SRAM clock at ``A_CLK``
+     - 0.831 ns
+     - 0.846 ns
+   * - Hold slack
+     - +0.126 ns
+     - +0.053 ns
+
+The moved tap accounts for 14 ps of the difference: its new source net is
+timed without its wire until it is routed. The other 55 ps are in the data
+path. For LUT 3's input of the same bit, the ECO's hold repair put a delay cell
+between the register's output net and the ``sg13g2_buf_2`` that drives
+LUT 3's input, and on the rerouted net the register's clock-to-output
+delay came out 43 ps shorter.
+Why the repair left this endpoint below its own margin was not found. Hold
+is met at every corner in both modes, so nothing was changed for it.
 
 Run 18
 ------
