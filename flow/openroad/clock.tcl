@@ -608,3 +608,42 @@ proc trim_branch_delay {root_net branch_buffer} {
     [$branch_net getName] $branch_latest $other_latest $removed $kept]
   return $removed
 }
+
+# Size the tree's drivers to their wire. The tree builder takes one master
+# for every inner level, and an sg13g2_buf_8 that drives a long net lost
+# the most against the routed wires: in run 25 the stages of lane 3's
+# latest path, whose nets span 260 to 560 um, each came out 0.02 to 0.05 ns
+# slower than the global routes' estimate, and the west tap's registers
+# 0.12 ns slower on average against 0.05 ns in the east. Every tree buffer
+# below the net whose net spans more than the limit (half the perimeter of
+# its pins' box) takes the stronger master, and its net the trunk's rule of
+# double width and spacing, which halves its resistance and keeps its
+# neighbours' coupling off it. Returns the number of drivers resized.
+proc size_long_clock_drivers {root_net limit master_name ndr_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set ndr [[block] findNonDefaultRule $ndr_name]
+  if {$ndr eq "NULL"} {
+    error "no non-default rule $ndr_name"
+  }
+  set drive_order {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set strength [lsearch -exact $drive_order $master_name]
+  set count 0
+  foreach net [clock_nets_below $root_net] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set name [[$inst getMaster] getName]
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+    set rank [lsearch -exact $drive_order $name]
+    if {$rank < 0 || $rank >= $strength} continue
+    set box [$net getTermBBox]
+    if {[microns [expr {[$box dx] + [$box dy]}]] <= $limit} continue
+    $inst swapMaster $master
+    $net setNonDefaultRule $ndr
+    incr count
+  }
+  return $count
+}

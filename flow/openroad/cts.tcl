@@ -91,6 +91,7 @@ foreach net [lrange $trunk_nets 1 end] {
   unbuffer_clock_net $net
 }
 stage_note "[split_wide_clock_nets [lindex $trunk_nets 0] $::env(CTS_CLUSTER_SIZE)] clock buffers copied to keep every clock net within $::env(CTS_CLUSTER_SIZE) loads"
+stage_note "[size_long_clock_drivers [lindex $trunk_nets 0] $::env(CTS_LONG_NET) $::env(CTS_LONG_NET_BUFFER) clock_trunk] tree buffers on nets over $::env(CTS_LONG_NET) um resized to $::env(CTS_LONG_NET_BUFFER), their nets on double width and spacing"
 detailed_placement
 
 # Time with the tree from here on
