@@ -244,15 +244,25 @@ global_route -end_incremental -congestion_report_file [report_file congestion_ec
 set drc_report [report_file eco_drc.rpt]
 set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DRT_END_ITERATION)]
 detailed_route {*}$route_args
+# Repair in rounds while a violation is left. With one round, run 30 left
+# one clock net at a ratio of 205 against the limit of 200, and sign-off's
+# antenna check failed on it. A violation that the rounds leave stops the
+# stage.
 set antennas [antenna_violations]
-if {$antennas} {
-  stage_note "$antennas antenna violations after the ECO route"
-  if {[repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
-    detailed_route {*}$route_args
+set round 0
+while {$antennas && $round < $::env(ANTENNA_ITERATIONS)} {
+  incr round
+  stage_note "$antennas antenna violations after the ECO route, repair round $round"
+  if {![repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_RATIO_MARGIN)]} {
+    break
   }
+  detailed_route {*}$route_args
   set antennas [antenna_violations]
 }
 stage_note "eco: [count_route_violations $drc_report] router violations, $antennas antenna violations"
+if {$antennas} {
+  error "$antennas antenna violations left after $round repair rounds, see [report_file antennas.rpt]"
+}
 
 global_connect
 require_supplies
