@@ -300,3 +300,33 @@ faults.
      - not routed
      - 1,111,447
      - ``r19_clock_power.rst``
+   * - 28
+     - ``65d47d6``, 3 planes
+     - global route, as 25 with the tree's long-net drivers on ``sg13g2_buf_16``
+     - +0.098 (global route)
+     - 0.0
+     - +0.052 (fast)
+     - 0 (global route)
+     - not routed
+     - 1,122,201
+     - ``r28_sized_tree.rst``
+   * - 29
+     - ``65d47d6``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``02feff3`` (release 1.1's ``sg13g2_buf_16`` tree, trim in the tree stage); SIGNOFF OPEN, only the power goal open
+     - +0.235 (sign-off)
+     - 0.0
+     - +0.076 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1,163,192
+     - ``r28_sized_tree.rst``
+   * - 30
+     - ``65d47d6``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``044bd09`` (long-net drivers sized); clock report passes; sign-off fails one antenna
+     - +0.171 (sign-off)
+     - 0.0
+     - +0.065 (sign-off, fast)
+     - 0 (global route)
+     - 0; one antenna ratio 205 of 200
+     - 1,130,420
+     - ``r28_sized_tree.rst``
