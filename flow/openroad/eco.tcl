@@ -38,8 +38,9 @@ foreach net [[block] getNets] {
 
 # Repair on the extracted wires. Setup is repaired in the functional view,
 # since sign-off holds scan_en and test_mode there, and hold in the flow's
-# view and the shift view.
-set_dont_use $::env(DONT_USE_CELLS)
+# view and the shift view. As after placement, the repair takes no
+# sg13g2_buf_1 (REPAIR_DONT_USE), which the kit's limits let drive 300 fF.
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)]
 global_route -start_incremental
 
 # Take delay buffers off the LUT channel's clock branch while its registers
@@ -183,6 +184,20 @@ foreach tap $taps {
     $pin [expr {$registers - $arrival}] $name [expr {$registers - $reached}]]
 }
 
+# Estimate every net from its placement, then read the extracted wires
+# again over the estimates, so that a net that the repair changes is
+# estimated again from its new pins. Without the estimate, a changed net
+# kept its old extracted wire and a new net had none: on run 39 the
+# long-wire repair put an sg13g2_buf_1 on a new net that it timed without
+# wire, which came out of routing at 87 fF and a 0.55 ns slew and set
+# sign-off's setup at +0.171 ns against the repair's +0.322 ns. The
+# estimate follows the trim and the tap moves, since an edit of the
+# database after it stops the repair (EST-0104); the two source nets of
+# each moved tap keep their extracted wire.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [string map [list CORNER $corner] $spef]
+}
 repair_signal_nets
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
