@@ -102,7 +102,7 @@ Plan review
      - medium
      - Each SRAM clock is tapped about 0.6 ns ahead of the registers around
        it.
-     - run 39: all nine SRAM clocks 0.506 to 0.668 ns ahead of their
+     - run 46: all nine SRAM clocks 0.506 to 0.671 ns ahead of their
        registers at the slow corner on the routed wires (``make
        clock-report``), and sign-off's hold passes at every corner in both
        modes
@@ -136,8 +136,8 @@ Plan review
      - none
      - No change. A project script measures the latest arrival and the skew
        at every register and macro clock pin.
-     - ``make clock-report`` at every corner (run 39 on the routed wires:
-       insertion 2.600 ns and skew 0.458 ns at slow, 1.141 ns and 0.187 ns
+     - ``make clock-report`` at every corner (run 46 on the routed wires:
+       insertion 2.600 ns and skew 0.461 ns at slow, 1.141 ns and 0.189 ns
        at fast)
 
 Second review

@@ -43,9 +43,10 @@ The release run on the same build::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS amaranth_dmr: 31 passed; not applicable: frozen, rebuilt, levels
 
-Release 1.2 is declared from it. The clock network's target stays listed
-in ``tb/pending`` with run 39's 21.39 mW, and the project check ``make
-clock-power`` fails on it.
+Release 1.2 was first declared from it, and run 46 replaced it (record of
+run 46). The clock network's target stayed listed in ``tb/pending`` with
+run 39's 21.39 mW, and the project check ``make clock-power`` failed on
+it.
 
 Run 40: the tree without the builder's balancing
 -------------------------------------------------

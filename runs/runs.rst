@@ -450,3 +450,43 @@ faults.
      - 0
      - 1,130,627
      - ``r39_release.rst``
+   * - 44
+     - ``65d47d6``, 3 planes
+     - final stage, the ECO of ``8cf6024`` on run 39's detailed route: changed nets on placement estimates under the extracted wires, no ``sg13g2_buf_1``
+     - +0.317 (final stage)
+     - 0.0
+     - +0.080 (fast, final stage)
+     - --
+     - 0
+     - 1,131,327
+     - ``r44_eco_parasitics.rst``
+   * - 45
+     - ``65d47d6``, 3 planes
+     - probe on run 39's tree: 108 inner delay buffers on ``sg13g2_buf_2``, 0.75 mW less on estimates; not in the flow
+     - --
+     - --
+     - --
+     - --
+     - not routed
+     - --
+     - ``r44_eco_parasitics.rst``
+   * - 46
+     - ``65d47d6``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``8cf6024``; SIGNOFF PASS, release 1.2; clock power target missed and listed
+     - +0.317 (sign-off)
+     - 0.0
+     - +0.080 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1,131,327
+     - ``r46_release.rst``
+   * - 47
+     - ``65d47d6``, 3 planes
+     - final stage, as 44 with the nets that the trim and tap moves edit kept on estimates; not in the flow
+     - +0.318 (final stage)
+     - 0.0
+     - +0.080 (fast, final stage)
+     - --
+     - 0
+     - 1,131,268
+     - ``r44_eco_parasitics.rst``
