@@ -524,94 +524,10 @@ Floorplan
   Halos are 5 um on pin edges and 20 um elsewhere. Only capture, address and
   write-data registers sit in the channel.
 - Middle band: the pixel path from west to east. Input stage at the west
-  pins, the lanes in three color columns in the center, output stage and
-  builder against the east pins.
+  pins, window under the grid buffers, the lanes in the center, output stage
+  against the east pins.
 - Channels between macros are at least 40 um, with soft blockages over their
   mouths.
-
-Color columns
-~~~~~~~~~~~~~
-
-Lanes c and c+3 carry the same color of pixels 0 and 1. Both take window c
-from the grid engine and read LUTs c and c+3, which stand in column c of
-the bank. Each pair of lanes is therefore placed in one color column of the
-middle band, above its LUT column and below the grid buffers, so that a
-lane's pipeline, its clock gates and their registers stay within a few
-hundred microns.
-
-The columns span the band's height, from the upper LUT row's halo to the
-grid buffers' halo (410.9 to 993.0 um, 582 um), and column 2, which reaches
-under the taller surface store, ends at the store's halo (921.2 um).
-Column 0 starts at the bank's west halo (290.1 um), and each column is as
-wide as its two lanes' cells need at the placement density of 0.62:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Column
-     - Lanes
-     - Lane cells at the floorplan
-     - x range
-     - Height
-   * - 0
-     - 0 and 3
-     - 191,642 um2
-     - 290.1 to 821.4 um (531.3 um)
-     - 582.1 um
-   * - 1
-     - 1 and 4
-     - 183,363 um2
-     - 821.4 to 1,329.8 um (508.4 um)
-     - 582.1 um
-   * - 2
-     - 2 and 5
-     - 182,344 um2
-     - 1,329.8 to 1,906.2 um (576.4 um)
-     - 510.3 um
-
-A lane's cells are its registers by name and the logic that a breadth-first
-search over nets of up to 24 pins reaches from them first. The timing
-repair and the clock tree add about 12% to the cells, which takes a column
-to about 70% once placed. The columns' centers lie 37 to 186 um east of the
-bank's column centers, so a LUT's read data travels about 300 to 500 um up
-to its lanes.
-
-What is left of the band goes to the other units. The west area (x below
-290 um, with the corridor below it) takes the input stage, the frame timer
-and the configuration crossing, 92,000 um2 of cells in 291,000 um2. The
-east area (x above 1,906 um, with the south-east corner below it and the
-strip between grid buffer B and the surface store) takes the builder and
-the output stage, 214,000 um2 in about 480,000 um2. The grid engine's read
-capture registers sit under the grid buffers' data pins, and its other
-logic is left to the placer, which puts it between the columns and under
-the grid buffers.
-
-Some registers that carry a lane's name serve more than one column.
-Synthesis names a register after the port that it drives, so the
-configuration crossing's 62 shadow registers of the plane nodes and
-reciprocals carry lane 0's name, and it merged the ten stage clock gates'
-enables of the six lanes into lane 0's. These 72 registers are left free,
-so that the placer puts each between the columns that it feeds, and are
-then held within those columns. They are
-quasi-static or one-bit controls, so a copy per column would save little,
-and the frozen RTL gives no copy. The grid engine's 432 window registers
-carry the names of lanes 0 to 2, and window c feeds only lanes c and c+3,
-so they stay in column c, at its north end.
-
-Global placement cannot hold cells to a region here, because it counts
-every macro and blockage of the core into each region's area and diverges.
-Placement therefore runs in two steps. A first global placement over the
-whole band gives each lane register a position. Each lane's registers are
-then moved into their column in the order that they had over the band:
-cut by x into slices as many as the column's shape asks for, each slice
-spread over its share of the column's width and, in order of y, over the
-column's height, 5 um inside the column's edges. They are legalized alone
-and fixed. A second global placement places everything else around them,
-each shared register is then held within the columns that it feeds, and
-all of them stay fixed to the end.
-``make check-floorplan`` holds every
-lane register inside its column and every shared register within the
-columns that it feeds.
 
 Pins: pixel input, frame timing, ``rst_pix_n`` and the ring input, clock and
 reset on the west edge (``clk_pix`` at the south end, ring pins at the north
@@ -630,89 +546,38 @@ on Metal2 to Metal5.
 Clock
 ~~~~~
 
-The clock is distributed to the floorplan's areas, each with its own tap,
-and the tree builder builds only the local trees below the taps and the
-clock gates. Nothing balances one area against another but the placement
-and length of the taps.
+The root buffer sits at the south-west corner. A trunk of ``sg13g2_buf_16``
+on Metal4 and Metal5 at double width and spacing runs north through the
+macro-free corridor west of the LUT bank, then east along the middle of the
+band to the core's centre, where it splits into a west and an east tap a
+quarter of the core's width either side. Each tap drives a balanced tree
+over its half, with fanout 8 at most. The LUT bank's pin channel is fed from
+the trunk's vertical leg at the channel's west mouth. Each SRAM clock is
+tapped about 0.6 ns ahead of the registers around it, because the macros'
+input hold (0.85 to 1.0 ns at the slow corner) would otherwise need a delay
+cell on each of about 420 pins. The caps are 2.7 ns of insertion and 0.6 ns
+of skew.
 
-.. list-table::
-   :header-rows: 1
+Every clock gate drives registers within 250 um of each other. Where the
+registers of one enable are placed further apart, which is the case for
+most lane stages because a lane's pipeline runs from the west pins to the
+east pins, the gate is copied for each cluster and placed at the cluster.
+The copies share the enable and the test enable, so the function is
+unchanged.
 
-   * - Tap
-     - Serves
-     - Place
-   * - ``clock_tap_west``
-     - West area: input stage, frame timer, configuration crossing, and
-       the grid engine's registers west of column 0
-     - West area's center, on the trunk's corner
-   * - ``clock_tap_column_0`` to ``_2``
-     - Every register inside the color column, lane or not
-     - Column's center
-   * - ``clock_tap_east``
-     - East area: builder and output stage
-     - East area's center
-   * - ``lut_channel_clock``
-     - Registers in the LUT pin channel
-     - Channel's west mouth, on the west spine
-   * - ``macro_clock_buffer_0`` to ``_8``
-     - One SRAM clock pin each
-     - At the pin, fed about 0.6 ns ahead of the registers around it
-
-The root buffer sits at the south-west corner. A trunk of
-``sg13g2_buf_16`` on Metal4 and Metal5 at double width and spacing runs
-north through the macro-free corridor west of the LUT bank to the middle of
-the band, and east along it to the center of column 1, which is also about
-the center of the core. There three buffers split it into a west and an
-east spine of the same rule, which carry the other column taps about
-510 um either side and the area taps about 950 um either side, and a short
-middle spine to column 1's tap, so that every tap is two buffers below the
-split. The split is symmetric, so taps at the same distance from it see
-the same wire. The west area's tap sits on the trunk's corner where the
-west spine ends, and the LUT channel's tap hangs on the west spine at the
-channel's west mouth. Each tap is an
-``sg13g2_buf_16`` and drives the local tree of its area. A register takes
-the tap of the area in which it is placed, whatever its unit.
-
-Every clock gate drives registers of one area only. A gate whose
-registers lie in several areas is copied for each, and within an area again
-where its registers spread over more than 300 um. Each copy sits at the
-center of its registers, and a part of fewer than 8 registers joins its
-nearest neighbour. The gates needed 63 copies in run 50 and 147 in run
-54, whose lane registers reach over their column's height, against 318
-with the whole-band placement. The ungated registers of
-each area hang in groups of the same spread, each behind one
-``sg13g2_buf_1``, so that every register sits one cell below its tap's
-tree, as a gated register sits below its gate.
-
-The tree builder then builds a tree below each tap, each gate and each
-register group, with fanout 8 at most and without dummy loads, and does not
-balance one tree against another. Each leaf driver is then sized to the
-smallest of ``sg13g2_buf_2``, ``_4`` and ``_8`` that keeps its register
-clock pins within the slew target. A gated tree's delay follows its size,
-so a gate or group whose registers still arrive more than 0.4 ns after the
-earliest register is hung one level higher on its tap's tree. Each SRAM
-clock is tapped about 0.6 ns ahead of the registers around it, because the
-macros' input hold (0.85 to 1.0 ns at the slow corner) would otherwise
-need a delay cell on each of about 420 pins. The caps are 2.7 ns of
-insertion and 0.6 ns of skew.
-
-The budget is set at the slow corner. An ``sg13g2_buf_16`` that drives
-0.7 to 1.0 mm of the double-width trunk takes 0.15 to 0.19 ns, about 0.2 ns
-per mm (global routes of run 15, wire capacitance scaled by 1.12). The root
-reaches the split through about 1.7 mm of trunk in about 0.6 ns, and the
-farthest tap through another 0.95 mm and two buffers in about 0.35 ns. A
-column's tree spans 510 x 580 um and takes two or three levels (about
-0.5 ns) to a gate, the gate 0.26 ns and a gated tree of 300 um about
-0.45 ns, which puts a gated register at about 2.2 ns and leaves 0.5 ns
-under the cap for the detailed routes.
-
-The clock network's power target is 15 mW at typical on the workload run.
-Release 1.2 drew 21.39 mW (run 46), of which 7.5 mW in 1,153 leaf drivers
-of ``sg13g2_buf_8``, 3.5 mW in 270 balancing delay buffers, 0.8 mW in 692
-dummy-load inverters and 0.9 mW in 318 gate copies. The plan removes the
-balancing buffers and dummy loads, most of the gate copies and the
-leaves' oversize, and shortens the leaf wires by the columns. The figures
-that the layout reached are in the run records.
+The budget is set at the slow corner, and the figures below are from the
+global routes of run 15 with the wire capacitance scaled by 1.12. An
+``sg13g2_buf_16`` that drives 0.7 to 1.0 mm of the double-width trunk takes
+0.15 to 0.19 ns, about 0.2 ns per mm, so the trunk holds one buffer every
+1.2 mm at most and the root reaches both taps in 0.79 ns. The farthest
+sinks, the east output registers and the surface store's registers at the
+north-east corner, lie about 1 mm from the east tap, so a tap's tree takes
+four or five levels (about 0.7 ns) to reach a clock gate. The gate takes
+0.26 ns and the gated cluster's own tree about 0.45 ns, which puts a gated
+register at about 2.2 ns. The cap leaves 0.5 ns for the gated branches that
+reach further and for what the detailed routes add. The tree builder
+delays the ungated registers and the LUT channel's branch to meet the gated
+ones, and the leaf delay buffers then hold the register skew to 0.47 ns.
 
 Timing budget
 ~~~~~~~~~~~~~

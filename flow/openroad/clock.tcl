@@ -430,7 +430,6 @@ proc delay_early_leaves {root_net target master_name rounds} {
 # Split each clock buffer's net that drives more loads than the kit's
 # fanout limit. Copies of the driver, fed from its own input, take the
 # loads in slices from west to east, so no buffer stage is added.
-set ::clock_split_index 0
 proc split_wide_clock_nets {root_net limit} {
   set count 0
   foreach net [clock_nets_below $root_net] {
@@ -452,11 +451,8 @@ proc split_wide_clock_nets {root_net limit} {
     set input [[$inst findITerm A] getNet]
     for {set group 1} {$group < $groups} {incr group} {
       set slice [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      while {[[block] findNet "clock_split_$::clock_split_index"] ne "NULL"} {
-        incr ::clock_split_index
-      }
-      set copy [odb::dbInst_create [block] $master "clock_split_buffer_$::clock_split_index"]
-      set out [odb::dbNet_create [block] "clock_split_$::clock_split_index"]
+      set copy [odb::dbInst_create [block] $master "clock_split_buffer_$count"]
+      set out [odb::dbNet_create [block] "clock_split_$count"]
       $out setSigType CLOCK
       [$copy findITerm A] connect $input
       [buffer_output $copy] connect $out
@@ -478,30 +474,24 @@ proc split_wide_clock_nets {root_net limit} {
   return $count
 }
 
-# Split the registers of every clock gate by clock area, and within an area
-# into clusters no wider than a span, and give each further cluster a copy
-# of the gate beside it, on the same clock, enable and test enable. One
-# gate per lane stage drove registers over 1.7 mm when the lanes were
-# spread over the band, and its leaf wires alone took 1.2 ns.
-proc clone_clock_gates {span boxes channel} {
+# Split the registers of every clock gate whose registers spread wider than
+# a span into clusters, and give each further cluster a copy of the gate
+# beside it, on the same clock, enable and test enable. One gate per lane
+# stage drove registers over 1.7 mm, and its leaf wires alone took 1.2 ns.
+proc clone_clock_gates {span} {
   set count 0
   foreach inst [[block] getInsts] {
     if {![string match *lgcp* [[$inst getMaster] getName]]} continue
     set out [$inst findITerm GCLK]
     set net [$out getNet]
     if {$net eq "NULL"} continue
-    set by_area [dict create]
+    set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
-        lassign [iterm_center $iterm] x y
-        dict lappend by_area [clock_area $x $y $boxes $channel] [list $x $y $iterm]
+        lappend loads [list {*}[iterm_center $iterm] $iterm]
       }
     }
-    set clusters {}
-    foreach area [lsort [dict keys $by_area]] {
-      lappend clusters {*}[split_by_span [dict get $by_area $area] $span]
-    }
-    set clusters [merge_small_clusters $clusters $::env(CTS_CLUSTER_SIZE)]
+    set clusters [split_by_span $loads $span]
 
     # Keep the first cluster on the gate, moved to its centre
     place_at_centre $inst [lindex $clusters 0]
@@ -529,47 +519,6 @@ proc clone_clock_gates {span boxes channel} {
 
 # Halve a list of {x y iterm} at the median of its longer side until every
 # part spans at most the given width and height
-# Fold every cluster of fewer loads than a leaf takes into the nearest
-# other cluster, so that no gate copy or group buffer serves a stray
-# register across an area's edge
-proc merge_small_clusters {clusters size} {
-  set centers {}
-  foreach cluster $clusters {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $cluster {
-      set sum_x [expr {$sum_x + [lindex $entry 0]}]
-      set sum_y [expr {$sum_y + [lindex $entry 1]}]
-    }
-    lappend centers [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
-  }
-  set changed 1
-  while {$changed && [llength $clusters] > 1} {
-    set changed 0
-    for {set index 0} {$index < [llength $clusters]} {incr index} {
-      if {[llength [lindex $clusters $index]] >= $size} continue
-      lassign [lindex $centers $index] x y
-      set best -1
-      set best_distance 0
-      for {set other 0} {$other < [llength $clusters]} {incr other} {
-        if {$other == $index} continue
-        lassign [lindex $centers $other] ox oy
-        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $other
-          set best_distance $distance
-        }
-      }
-      lset clusters $best [concat [lindex $clusters $best] [lindex $clusters $index]]
-      set clusters [lreplace $clusters $index $index]
-      set centers [lreplace $centers $index $index]
-      set changed 1
-      break
-    }
-  }
-  return $clusters
-}
-
 proc split_by_span {loads span} {
   set xs [lmap entry $loads {lindex $entry 0}]
   set ys [lmap entry $loads {lindex $entry 1}]
@@ -697,205 +646,4 @@ proc size_long_clock_drivers {root_net limit master_name ndr_name} {
     incr count
   }
   return $count
-}
-
-# A clock buffer with a new net of its own, placed at a point
-proc clock_buffer_at {feed_net point master_name name} {
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create [block] $master "${name}_buffer"]
-  set net [odb::dbNet_create [block] $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
-  [buffer_output $buffer] connect $net
-  lassign $point x y
-  $buffer setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2}]] [dbu $y]
-  $buffer setPlacementStatus PLACED
-  stage_note [format "%s at (%.1f, %.1f), fed from %s" [$buffer getName] $x $y [$feed_net getName]]
-  return $net
-}
-
-# Put the registers that a net clocks directly behind buffers, one for each
-# cluster of an area, so that every register sits one cell below its tap's
-# tree as a gated register does
-proc group_clock_registers {net span master_name boxes channel} {
-  set master [[ord::get_db] findMaster $master_name]
-  set by_area [dict create]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock] || [clock_through_pin $inst] ne "NULL"} continue
-    lassign [iterm_center $iterm] x y
-    dict lappend by_area [clock_area $x $y $boxes $channel] [list $x $y $iterm]
-  }
-  set clusters {}
-  foreach area [lsort [dict keys $by_area]] {
-    lappend clusters {*}[split_by_span [dict get $by_area $area] $span]
-  }
-  set count 0
-  foreach cluster [merge_small_clusters $clusters $::env(CTS_CLUSTER_SIZE)] {
-    set buffer [odb::dbInst_create [block] $master "clock_group_buffer_$count"]
-    set out [odb::dbNet_create [block] "clock_group_$count"]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [buffer_output $buffer] connect $out
-    foreach entry $cluster {
-      set iterm [lindex $entry 2]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    place_at_centre $buffer $cluster
-    incr count
-  }
-  return $count
-}
-
-# Nets whose driver is a clock gate or a register group buffer
-proc gated_clock_nets {} {
-  set nets {}
-  foreach inst [[block] getInsts] {
-    if {[string match *lgcp* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm GCLK] getNet]
-    } elseif {[string match clock_group_buffer_* [$inst getName]]} {
-      set net [[buffer_output $inst] getNet]
-    } else {
-      continue
-    }
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-# Worst slew at the register clock pins of a leaf net, in ns
-proc leaf_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set slew [get_property [get_pins [iterm_name $iterm]] slew_max]
-    set worst [expr {max($worst, $slew)}]
-  }
-  return $worst
-}
-
-# Give each leaf driver, a tree buffer that drives register clock pins, the
-# smallest master of a list that holds their slew to the target. Every leaf
-# starts on the smallest, and the ones over the target move up a size each
-# round.
-proc size_leaf_drivers {root_net masters target} {
-  set leaves {}
-  foreach net [clock_nets_below $root_net] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]] && ![string match clock_split_buffer_* [$inst getName]]} continue
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [clock_through_pin [$iterm getInst]] eq "NULL"} {
-        set drives_register 1
-        break
-      }
-    }
-    if {$drives_register} {
-      lappend leaves [list $inst $net]
-    }
-  }
-  set pending $leaves
-  foreach master_name $masters {
-    set master [[ord::get_db] findMaster $master_name]
-    foreach entry $pending {
-      [lindex $entry 0] swapMaster $master
-    }
-    estimate_parasitics -placement
-    set over {}
-    foreach entry $pending {
-      if {[leaf_slew [lindex $entry 1]] > $target} {
-        lappend over $entry
-      }
-    }
-    stage_note [format "%d leaf drivers on %s, %d of them over %.3f ns" [llength $pending] $master_name [llength $over] $target]
-    set pending $over
-    if {![llength $pending]} break
-  }
-  return [llength $leaves]
-}
-
-# Register arrivals below each tap, latest and earliest
-proc report_tap_arrivals {taps} {
-  foreach tap $taps {
-    set arrivals {}
-    foreach iterm [clock_sinks $tap] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      set arrival [rise_arrival [iterm_name $iterm]]
-      if {$arrival ne ""} {
-        lappend arrivals $arrival
-      }
-    }
-    if {![llength $arrivals]} {
-      error "no register is timed below [$tap getName]"
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    stage_note [format "%s: %d registers, arrival %.3f to %.3f ns, mean %.3f ns" [$tap getName] [llength $arrivals] \
-      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
-  }
-}
-
-# Move each late gate or register group up its tap's tree by one level:
-# its input goes to the net that feeds its present driver. The gated trees
-# differ in depth by their size, and the tree builder balances none
-# against another.
-proc raise_late_groups {target rounds} {
-  set raised 0
-  for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    set groups {}
-    set earliest ""
-    foreach inst [[block] getInsts] {
-      if {[string match *lgcp* [[$inst getMaster] getName]]} {
-        set input [$inst findITerm CLK]
-        set output [$inst findITerm GCLK]
-      } elseif {[string match clock_group_buffer_* [$inst getName]]} {
-        set input [$inst findITerm A]
-        set output [buffer_output $inst]
-      } else {
-        continue
-      }
-      set arrivals {}
-      foreach iterm [clock_sinks [$output getNet]] {
-        set arrival [rise_arrival [iterm_name $iterm]]
-        if {$arrival ne ""} {
-          lappend arrivals $arrival
-        }
-      }
-      if {![llength $arrivals]} continue
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set earliest [expr {$earliest eq "" ? $low : min($earliest, $low)}]
-      lappend groups [list $inst $input [tcl::mathfunc::max {*}$arrivals]]
-    }
-    set moved 0
-    foreach entry $groups {
-      lassign $entry inst input latest
-      if {$latest <= $earliest + $target} continue
-      set driver [[$input getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
-      set upper [[[$driver getInst] findITerm A] getNet]
-      $input disconnect
-      $input connect $upper
-      incr moved
-
-      # Take out a tree buffer left without loads
-      set buffer [$driver getInst]
-      set out [$driver getNet]
-      if {[llength [$out getITerms]] == 1} {
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $out
-      }
-    }
-    stage_note [format "raise round %d: earliest register %.3f ns, %d groups later than %.3f ns moved up a level" \
-      $round $earliest $moved [expr {$earliest + $target}]]
-    incr raised $moved
-    if {!$moved} break
-  }
-  estimate_parasitics -placement
-  return $raised
 }

@@ -1,23 +1,21 @@
 # amaranth-dmr clock tree
 
 source flow/openroad/common.tcl
-source flow/openroad/plan.tcl
 source flow/openroad/clock.tcl
 load_checkpoint 3_3_detail_place
 set_clock_layers
 
 set core [[block] getCoreArea]
 set core_x0 [microns [$core xMin]]
+set core_x1 [microns [$core xMax]]
 set lut_macros [macro_instances RM_IHPSG13_1P_256x32_c2_bm_bist]
 set grid_macros [macro_instances RM_IHPSG13_1P_256x48_c2_bm_bist]
-set boxes [color_column_boxes]
-set channel [lut_channel_box]
 
 # Find the root buffer and the net it drives
 set root [[block] findInst [get_full_name [get_cells -hierarchical *u_clock_root?u_cell]]]
 set root_net [[buffer_output $root] getNet]
 
-# Take the SRAM clock pins off the net, for taps of their own
+# Take the SRAM clock pins off the net, for a branch of their own
 set macro_pins {}
 foreach inst [macro_instances] {
   foreach iterm [$inst getITerms] {
@@ -29,86 +27,69 @@ foreach inst [macro_instances] {
 }
 stage_note "[llength $macro_pins] SRAM clock pins held back from the tree"
 
-# Keep every gated group within one clock area
-stage_note "[clone_clock_gates $::env(CTS_GATE_SPAN) $boxes $channel] clock gates copied to hold each gated group within one area and $::env(CTS_GATE_SPAN) um"
-
-# Put the ungated registers one cell below their tap, as the gated ones are
-stage_note "[group_clock_registers $root_net $::env(CTS_GROUP_SPAN) $::env(CTS_GROUP_BUFFER) $boxes $channel] buffers take the ungated registers in groups within $::env(CTS_GROUP_SPAN) um"
+# Keep every gated group local
+stage_note "[clone_clock_gates $::env(CTS_GATE_SPAN)] clock gates copied to hold each gated group within $::env(CTS_GATE_SPAN) um"
 
 # Trunk: north through the corridor west of the LUT bank, then east along
-# the middle of the band to column 1's center, where it splits
+# the middle of the band to the core's centre
 set bank_x0 [microns [[[lindex $lut_macros 0] getBBox] xMin]]
 set corridor_x [expr {($core_x0 + $bank_x0 - $::env(MACRO_HALO)) / 2}]
-set band_y0 [lindex $boxes 0 1]
-set band_y1 [lindex $boxes 0 3]
+set band_y0 [expr {[microns [[[lindex $lut_macros 3] getBBox] yMax]] + $::env(MACRO_HALO)}]
+set band_y1 [expr {[microns [[[lindex $grid_macros 0] getBBox] yMin]] - $::env(MACRO_HALO)}]
 set band_y [expr {($band_y0 + $band_y1) / 2}]
-set centers {}
-foreach box $boxes {
-  lappend centers [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
-}
-set split_x [lindex $centers 1]
+set center_x [expr {($core_x0 + $core_x1) / 2}]
 lassign [iterm_center [buffer_output $root]] root_x root_y
 set trunk_nets [build_trunk $root_net \
-  [list [list $root_x $root_y] [list $corridor_x $root_y] [list $corridor_x $band_y] [list $split_x $band_y]] \
+  [list [list $root_x $root_y] [list $corridor_x $root_y] [list $corridor_x $band_y] [list $center_x $band_y]] \
   $::env(CTS_TRUNK_SPACING) $::env(CTS_TRUNK_BUFFER)]
-set split_net [lindex $trunk_nets end]
-set sinks {}
-foreach iterm [$split_net getITerms] {
-  if {![$iterm isOutputSignal]} {
-    lappend sinks $iterm
+
+# Split the trunk at the centre into a west and an east tap, a quarter of
+# the core's width either side, so that both halves start their trees at
+# the same delay
+set trunk_end [lindex $trunk_nets end]
+set quarter [expr {($core_x1 - $core_x0) / 4}]
+set west_loads {}
+set east_loads {}
+foreach iterm [$trunk_end getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[lindex [iterm_center $iterm] 0] < $center_x} {
+    lappend west_loads $iterm
+  } else {
+    lappend east_loads $iterm
   }
 }
+set tap_nets [list \
+  [branch_clock $trunk_end $west_loads [list [expr {$center_x - $quarter}] $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_west] \
+  [branch_clock $trunk_end $east_loads [list [expr {$center_x + $quarter}] $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_east]]
 
-# Spines: one a side to the outer columns and the areas beside them, and
-# one at the split for column 1, so that every tap is two buffers from the
-# split and the taps either side see the same wire
-set spine_west [clock_buffer_at $split_net [list $split_x $band_y] $::env(CTS_TRUNK_BUFFER) clock_spine_west]
-set spine_east [clock_buffer_at $split_net [list $split_x $band_y] $::env(CTS_TRUNK_BUFFER) clock_spine_east]
-set spine_middle [clock_buffer_at $split_net [list $split_x $band_y] $::env(CTS_TRUNK_BUFFER) clock_spine_middle]
-
-# Taps at the areas' centers. The west area's tap stands as far west of
-# the split as the east area's stands east of it, and the LUT channel's at
-# its west mouth.
-set east_x [expr {2 * $split_x - $corridor_x}]
-set mouth_y [expr {([lindex $channel 1] + [lindex $channel 3]) / 2}]
-set taps [dict create \
-  column_0 [clock_buffer_at $spine_west [list [lindex $centers 0] $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_column_0] \
-  column_1 [clock_buffer_at $spine_middle [list [lindex $centers 1] $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_column_1] \
-  column_2 [clock_buffer_at $spine_east [list [lindex $centers 2] $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_column_2] \
-  west [clock_buffer_at $spine_west [list $corridor_x $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_west] \
-  east [clock_buffer_at $spine_east [list $east_x $band_y] $::env(CTS_TRUNK_BUFFER) clock_tap_east] \
-  channel [clock_buffer_at $spine_west [list [expr {$bank_x0 - $::env(MACRO_HALO)}] $mouth_y] $::env(CTS_TRUNK_BUFFER) lut_channel_clock]]
-
-# Hang every gate and register group on the tap of its area
-foreach iterm $sinks {
-  lassign [iterm_center $iterm] x y
-  $iterm disconnect
-  $iterm connect [dict get $taps [clock_area $x $y $boxes $channel]]
-}
-dict for {area net} $taps {
-  stage_note "[$net getName]: [net_loads $net] gates and register groups"
-}
-
-# Double width and spacing on the trunk and the spines
+# Double width and spacing on the trunk
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
-foreach net [concat $trunk_nets $spine_west $spine_east $spine_middle] {
+foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Build the local trees below the taps, the gates and the register groups,
-# none balanced against another. Liberty's fanout limit of 8 binds the
-# clock nets too, so the clusters hold 8 sinks at most.
-set ring_net [[[block] findBTerm clk_ring] getNet]
-set tree_nets [concat [dict values $taps] [gated_clock_nets] $ring_net]
+# Feed the registers of the LUT pin channel from the trunk's vertical leg,
+# at the channel's west mouth. From the band their tree would have to cross
+# the upper LUT row, and the rest of the tree was delayed to match it.
+set channel_box [list $bank_x0 [expr {[microns [[[lindex $lut_macros 0] getBBox] yMax]] + $::env(MACRO_PIN_HALO)}] \
+  [microns [[[lindex $lut_macros 2] getBBox] xMax]] [expr {[microns [[[lindex $lut_macros 3] getBBox] yMin]] - $::env(MACRO_PIN_HALO)}]]
+set mouth [list [expr {$bank_x0 - $::env(MACRO_HALO)}] [expr {([lindex $channel_box 1] + [lindex $channel_box 3]) / 2}]]
+set channel_loads [concat [registers_in_box [lindex $tap_nets 0] $channel_box] [registers_in_box [lindex $tap_nets 1] $channel_box]]
+set channel_net [branch_clock [lindex $trunk_nets 1] $channel_loads $mouth $::env(CTS_TRUNK_BUFFER) lut_channel_clock]
+
+# Build the tree below the trunk. Liberty's fanout limit of 8 binds the
+# clock nets too, so the clusters hold 8 sinks at most. The tree builder
+# otherwise takes the strongest buffer for every level, and with a tree
+# below each copied gate 2,200 sg13g2_buf_16 took 4% of the core.
 set_dont_use $::env(DONT_USE_CELLS)
-# The tree builder takes the net names as one string and splits it at
-# spaces, so a name in braces is not found (CTS-0056)
-clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
-  -root_buf $::env(ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+clock_tree_synthesis -root_buf $::env(ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -tree_buf $::env(CTS_TREE_BUFFER) -sink_clustering_buffer $::env(CTS_TREE_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
+foreach net [lrange $trunk_nets 1 end] {
+  unbuffer_clock_net $net
+}
 stage_note "[split_wide_clock_nets [lindex $trunk_nets 0] $::env(CTS_CLUSTER_SIZE)] clock buffers copied to keep every clock net within $::env(CTS_CLUSTER_SIZE) loads"
 stage_note "[size_long_clock_drivers [lindex $trunk_nets 0] $::env(CTS_LONG_NET) $::env(CTS_LONG_NET_BUFFER) clock_trunk] tree buffers on nets over $::env(CTS_LONG_NET) um resized to $::env(CTS_LONG_NET_BUFFER), their nets on double width and spacing"
 detailed_placement
@@ -117,22 +98,22 @@ detailed_placement
 read_tree_constraints
 estimate_parasitics -placement
 
-# Size the leaf drivers to their registers, then hang the late gated
-# trees higher on their tap's tree
-stage_note "[size_leaf_drivers [lindex $trunk_nets 0] $::env(CTS_LEAF_BUFFERS) $::env(CTS_LEAF_SLEW)] leaf drivers sized"
-stage_note "[raise_late_groups $::env(CTS_SKEW_TARGET) 3] gates and register groups moved up their tap's tree"
-stage_note "[split_wide_clock_nets [lindex $trunk_nets 0] $::env(CTS_CLUSTER_SIZE)] clock buffers copied again for the fanout limit"
+# Trim the LUT channel branch's surplus delay
+trim_branch_delay [lindex $trunk_nets 0] [[block] findInst lut_channel_clock_buffer]
 
 # SRAM clocks ahead of their registers
-tap_macro_clocks [lindex $trunk_nets 1] $macro_pins $::env(CTS_MACRO_LEAD) $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_REACH)
+set tap_net [lindex $trunk_nets 1]
+tap_macro_clocks $tap_net $macro_pins $::env(CTS_MACRO_LEAD) $::env(CTS_MACRO_BUFFER) $::env(CTS_MACRO_REACH)
+
+# Delay the earliest leaves toward the rest of the tree
+set delayed [delay_early_leaves [lindex $trunk_nets 0] $::env(CTS_SKEW_TARGET) $::env(CTS_DELAY_BUFFER) 3]
+stage_note "$delayed leaf buffers of $::env(CTS_DELAY_BUFFER) hold the register skew to $::env(CTS_SKEW_TARGET) ns"
 
 # Legalize and check
 detailed_placement
 check_placement -verbose
 global_connect
 require_supplies
-estimate_parasitics -placement
-report_tap_arrivals [dict values $taps]
 report_stage_timing cts
 report_utilization_summary
 

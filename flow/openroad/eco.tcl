@@ -26,93 +26,6 @@ proc net_signature {net} {
   }
   return [lsort $ids]
 }
-# Copy a SPEF without the given nets and without any coupling capacitor
-# to them. A name in the SPEF has no escapes.
-proc drop_nets_from_spef {in out nets} {
-  set names {}
-  set pins {}
-  foreach net $nets {
-    dict set names [string map {\\ {}} [$net getName]] 1
-    foreach iterm [$net getITerms] {
-      dict set pins "[string map {\\ {}} [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]" 1
-    }
-  }
-  set source [open $in]
-  set copy [open $out w]
-  set ids {}
-  set map {}
-  set section head
-  set skip 0
-  set in_cap 0
-  set dropped_nets 0
-  set dropped_caps 0
-  while {[gets $source line] >= 0} {
-    if {$section eq "head"} {
-      if {[string match {\*NAME_MAP*} $line]} {
-        set section map
-      }
-      puts $copy $line
-      continue
-    }
-    if {$section eq "map"} {
-      if {[regexp {^\*(\d+)\s+(\S+)} $line -> id name]} {
-        set plain [string map {\\ {}} $name]
-        dict set map $id $plain
-        if {[dict exists $names $plain]} {
-          dict set ids $id 1
-        }
-        puts $copy $line
-        continue
-      }
-      if {![string match {\*D_NET*} $line] && ![string match {\*PORTS*} $line]} {
-        puts $copy $line
-        continue
-      }
-      set section body
-    }
-    if {[regexp {^\*D_NET \*(\d+)} $line -> id]} {
-      set skip [dict exists $ids $id]
-      if {$skip} {
-        incr dropped_nets
-      }
-      set in_cap 0
-    }
-    if {$skip} {
-      if {[string match {\*END*} $line]} {
-        set skip 0
-      }
-      continue
-    }
-    if {[string match {\*CAP*} $line]} {
-      set in_cap 1
-    } elseif {[string match {\*RES*} $line] || [string match {\*END*} $line]} {
-      set in_cap 0
-    }
-    if {$in_cap && [llength $line] == 4} {
-      set drop 0
-      foreach node [lrange $line 1 2] {
-        if {[regexp {^\*(\d+):(.*)$} $node -> id pin]} {
-          if {[dict exists $ids $id] || ([dict exists $map $id] && [dict exists $pins "[dict get $map $id]:$pin"])} {
-            set drop 1
-            break
-          }
-        }
-      }
-      if {$drop} {
-        incr dropped_caps
-        continue
-      }
-    }
-    puts $copy $line
-  }
-  close $source
-  close $copy
-  if {$section ne "body"} {
-    error "$in has no nets after its name map"
-  }
-  stage_note "eco: [file tail $in] without $dropped_nets changed nets and $dropped_caps coupling capacitors to them"
-}
-
 array set before_place {}
 foreach inst [[block] getInsts] {
   set before_place([$inst getId]) [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -281,15 +194,6 @@ foreach tap $taps {
 # estimate follows the trim and the tap moves, since an edit of the
 # database after it stops the repair (EST-0104); the two source nets of
 # each moved tap keep their extracted wire.
-array set repair_place {}
-foreach inst [[block] getInsts] {
-  set repair_place([$inst getId]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-array set repair_net {}
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  set repair_net([$net getId]) [net_signature $net]
-}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner [string map [list CORNER $corner] $spef]
@@ -298,42 +202,6 @@ repair_signal_nets
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 release_test_ports
-repair_hold $::env(ECO_HOLD_MARGIN)
-
-# Repair hold again without the coupling that the rerouting takes away.
-# Every net that the repair changed is routed again below, and the other
-# nets lose their extracted coupling to it. On run 46 the repair buffered
-# the neighbour of the net into u_macro_a's A_DIN[16], whose 7.7 fF of
-# coupling then went, and that pin's hold fell from the repair's +0.104 ns
-# to +0.080 ns at sign-off. So the changed nets and every coupling
-# capacitor to them leave both corners' extraction, the changed nets are
-# estimated from their placement, and hold is repaired once more.
-set changed {}
-foreach inst [[block] getInsts] {
-  set id [$inst getId]
-  if {[info exists repair_place($id)] && $repair_place($id) eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getId] $net
-    }
-  }
-}
-foreach net [[block] getNets] {
-  if {[$net isSpecial]} continue
-  if {![info exists repair_net([$net getId])] || $repair_net([$net getId]) ne [net_signature $net]} {
-    dict set changed [$net getId] $net
-  }
-}
-set held_spef [report_file eco_held.CORNER.spef]
-foreach corner {slow fast} {
-  drop_nets_from_spef [string map [list CORNER $corner] $spef] [string map [list CORNER $corner] $held_spef] [dict values $changed]
-}
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner [string map [list CORNER $corner] $held_spef]
-}
-report_held_timing eco_held
 repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells only, so that the rest keep their wires

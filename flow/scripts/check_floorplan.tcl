@@ -285,56 +285,6 @@ for {set chain 0} {$chain < $pix_chains + $ring_chains} {incr chain} {
 verdict [expr {[dict size $chained] == $scan_flops}] "[dict size $chained] of $scan_flops scan flops on a chain"
 verdict $enable_ok "every chained flop shifts on $::env(SCAN_ENABLE)"
 
-# Color columns side by side over the middle band, from the bank's west
-# halo, with every lane register inside its own and every shared one
-# within the columns that it feeds
-if {[catch {color_column_boxes} boxes]} {
-  verdict 0 "color columns recorded in the database" ": $boxes"
-} else {
-  set band_y0 [expr {[lindex [box_of [lindex $upper 0]] 3] + $halo}]
-  set band_y1 [expr {$ay0 - $halo}]
-  set bank_west [expr {[lindex [box_of [lindex $lower 0]] 0] - $halo}]
-  set x $bank_west
-  set layout_ok 1
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {abs($x0 - $x) > 0.01 || abs($y0 - $band_y0) > 0.01 || $y1 > $band_y1 + 0.01 || $x1 <= $x0} {
-      set layout_ok 0
-    }
-    foreach inst [macro_instances] {
-      set macro [$inst getBBox]
-      if {[microns [$macro xMin]] - $halo < $x1 && [microns [$macro xMax]] + $halo > $x0 &&
-          [microns [$macro yMin]] - $halo < $y1 && [microns [$macro yMax]] + $halo > $y0} {
-        set layout_ok 0
-      }
-    }
-    set x $x1
-  }
-  verdict $layout_ok "three color columns over the band from [format %.1f $bank_west] to [format %.1f $x] um, clear of every macro's halo"
-  set shared [shared_registers]
-  set outside {}
-  set lane_registers 0
-  foreach inst [[block] getInsts] {
-    if {![is_register $inst] || [register_lane $inst] < 0} continue
-    incr lane_registers
-    set columns [expr {[register_lane $inst] % 3}]
-    if {[dict exists $shared $inst]} {
-      set columns [lsort -unique [concat $columns [dict get $shared $inst]]]
-    }
-    set x0 [lindex $boxes [lindex $columns 0] 0]
-    set x1 [lindex $boxes [lindex $columns end] 2]
-    set top [tcl::mathfunc::max {*}[lmap column $columns {lindex $boxes $column 3}]]
-    set box [$inst getBBox]
-    if {[microns [$box xMin]] < $x0 || [microns [$box xMax]] > $x1 ||
-        [microns [$box yMin]] < $band_y0 || [microns [$box yMax]] > $top} {
-      lappend outside [$inst getName]
-    }
-  }
-  verdict [expr {$lane_registers > 0 && ![llength $outside]}] \
-    "[expr {$lane_registers - [llength $outside]}] of $lane_registers lane registers in their color columns, [dict size $shared] shared ones within the columns they feed" \
-    ": [llength $outside] outside, [lrange $outside 0 4]"
-}
-
 # Supplies
 verdict [expr {![llength [layer_shapes TopMetal2]]}] "TopMetal2 free of supply shapes"
 verdict [expr {![catch {require_sram_straps}]}] "Metal5 straps cross every SRAM supply pin"
