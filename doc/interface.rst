@@ -118,7 +118,9 @@ in order, and ``px_out_valid`` is high for exactly that cycle. The output
 stream has no back-pressure.
 
 ``px_in_ready`` may drop at any time and never depends on ``px_in_valid`` in
-the same cycle. The source may hold ``px_in_valid`` high with data waiting.
+the same cycle. The source may hold ``px_in_valid`` high with data waiting,
+or lower it before the beat moves. The beat that it offers next is still the
+next one of the frame.
 A frame has at most 2,400 lines. After that ``px_in_ready`` stays low until
 the next taken strobe.
 
@@ -128,16 +130,24 @@ Grid feed
 A word moves on ``grid_*`` at a rising edge where ``grid_valid`` and
 ``grid_ready`` are both high. The feed sends rows 0 to 150 of a frame in
 order, each as 35 points of ``GRAY_PLANES`` words (one per plane, R in bits
-7:0, G in 15:8, B in 23:16). ``grid_ready`` is low in reset, until the first
-strobe taken after reset, for 16 cycles after every taken strobe, while no
-row slot is free, and once row 150 is stored.
+7:0, G in 15:8, B in 23:16). The feed may lower ``grid_valid`` before a
+word moves. The word that it offers next is still the next one of the frame.
+
+``grid_ready`` is low only in reset, until the first strobe taken after
+reset, in the cycle after the edge that samples an ignored strobe, in the 17
+cycles that follow the edge that samples a taken strobe, while the fill is
+full, and once row 150 is stored. The fill may take up to 2P + 1 words of a
+row (P is ``GRAY_PLANES``) before its slot is free, and holds them until it
+is.
 
 Frame timing
 ------------
 
 ``ft_vsync`` is a one-cycle strobe in vertical blanking, at least 540 cycles
-before the frame's first beat. ``ft_rate`` is sampled with it and announces
-the octave of the coming frame's hold time (values above 7 count as 7).
+before the frame's first beat. A beat may be offered sooner after the
+strobe, and then waits for ``px_in_ready``. ``ft_rate`` is sampled with the
+strobe and announces the octave of the coming frame's hold time (values
+above 7 count as 7).
 
 At a taken strobe both sources must drop any data that was not accepted and
 start again, the pixel source at line 0, beat 0, and the grid feed at row 0.
@@ -179,14 +189,15 @@ with bit 3 high starts a packet of 13 nibbles:
    * - 12
      - Status: bit 0 served, bit 1 refused; the host sends 0
 
-A slice serves a packet that arrives with hop count 0 and sends it on with
-hop count 15. Every other hop count is sent on one lower, except 15, which
-is sent unchanged and so reaches no slice. The two instances of a chip
-therefore need no identity strap. A served read replaces nibbles 4 to 11 with
-the register's value, and a served write takes effect once nibble 11 has
-arrived. The serving slice sets bit 0 of the status nibble, and bit 1 too if
-the access was refused. A packet that is not served leaves unchanged apart
-from its hop count.
+A slice serves a read or write that arrives with hop count 0. A packet that
+arrives with hop count 0 leaves with 15, served or not. Every other hop count
+is sent on one lower, except 15, which is sent unchanged and so reaches no
+slice. The two instances of a chip therefore need no identity strap. A
+served read replaces nibbles 4 to 11 with the register's value. The value is
+taken whole at the edge that samples nibble 4. A served write takes effect
+once nibble 11 has arrived. The serving slice sets bit 0 of the status
+nibble, and bit 1 too if the access was refused. A packet that is not served
+leaves unchanged apart from its hop count.
 
 Keep ``ring_in`` idle during a ring reset and for two cycles after, since a
 packet cut by a reset is not recognized.
@@ -311,8 +322,9 @@ Mailbox commands
 command waits while the builder runs. A LUT read waits for its window, from
 the end of a build to 536 cycles after the strobe, and a LUT read issued
 after the window closes waits for the next strobe. No window opens before
-the first strobe taken after a pixel reset. A lane number above 5 reads
-lane 5.
+the first strobe taken after a pixel reset. A waiting command is served
+within a few pixel cycles once its window opens or the build ends. A lane
+number above 5 reads lane 5.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +347,9 @@ lane 5.
    * - 25
      - ``frame_started``: a strobe has been taken since reset
 
+While ``hold_valid`` is 0, bits 20:0 read 0. The hold time and
+``hold_valid`` change at the taken strobe, and the octave at the frame
+start. ``lut_valid`` stays set during a build that follows a finished one.
 ``strobe_ignored`` clears with ``rate_mismatch`` at a status read.
 
 Requests that meet
@@ -374,6 +389,11 @@ Requests that meet
    * - Two commits before a strobe
      - Staging registers
      - The later one wins. Each is acknowledged.
+   * - Commit and a taken strobe
+     - Staging registers
+     - A commit that the pixel side sees from the strobe until the drain and
+       the build have ended is copied and acknowledged after them, and takes
+       effect at the following frame start.
    * - Strobe and a line in progress
      - Frame position
      - Beats accepted before the strobe leave with the old frame's state.
@@ -390,7 +410,8 @@ Resets
 ------
 
 Each reset releases its domain at the second rising edge of its clock after
-the pin rises. A strobe, grid word or ring nibble sampled from the third
+the pin rises. A reset pulse shorter than a clock cycle still resets its
+whole domain. A strobe, grid word or ring nibble sampled from the third
 edge on is served. The reset of each domain alone is described in the
 specification. In short, a pixel reset loses the beats in flight, keeps both
 ready outputs low until the next strobe, returns the pixel-side

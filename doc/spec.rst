@@ -49,8 +49,8 @@ Lanes 0 to 2 carry pixel 0 (the left one, at even x) R, G and B, and lanes 3
 to 5 carry pixel 1. GRAY_PLANES, the number of gray planes a grid point
 holds, is the sizing parameter (3 to 6). It is set in the package
 ``dmr_pkg`` and can be changed with the define ``DMR_GRAY_PLANES`` for a
-test build. The figures below are for the value chosen at the first
-synthesis, which the README records.
+test build. GRAY_PLANES is 3, the value chosen at the first synthesis, and
+the figures below are for it.
 
 Number formats
 --------------
@@ -221,9 +221,10 @@ held off there. The last cell has only 6 beats, and at P of 5 or 6 a column
 takes four reads, so this overlap is what keeps lines back to back.
 
 The engine has priority on the grid buffer. A fill write waits while the
-engine reads, and ``grid_ready`` drops when a second point is complete
-before the first is written. The two never meet on one address, because
-the slot being filled is never read.
+engine reads, and the two never meet on one address, because the slot being
+filled is never read. The fill has a feed register and two word buffers, so
+it may take up to 2P + 1 words of a row before its slot is free, and holds
+them until it is. ``grid_ready`` is low while all three are full.
 
 Droop LUTs and the builder
 --------------------------
@@ -368,7 +369,10 @@ acknowledge. The ring side clears commit-pending when it sees the
 acknowledge, and drops its request. The pixel side drops the acknowledge
 once it sees the request low. While commit-pending is set the ring side
 refuses configuration writes and a second commit. The staging copy moves
-into the shadow registers at the next frame start.
+into the shadow registers at the next frame start. The pixel side makes no
+copy during the frame-start sequence. A request that it sees then is copied
+once the sequence ends and moves into the shadow registers at the following
+frame start.
 
 The request is a level, not a toggle, so it survives a pixel reset. A
 commit written while the pixel domain is in reset, or cut off by a pixel
@@ -417,7 +421,8 @@ A pixel reset alone:
 - returns the staging and shadow registers to their reset values and sets
   the ring-readable configuration-lost bit, which stays set until the next
   commit is acknowledged;
-- clears the LUT-valid flag and marks the hold time invalid;
+- clears every pixel status bit (``rate_mismatch`` and ``strobe_ignored``
+  included), so the LUT-valid flag is clear and the hold time invalid;
 - leaves ring traffic alone, and any commit or mailbox request that the
   ring side holds is served after it.
 
