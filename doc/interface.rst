@@ -323,7 +323,7 @@ command waits while the builder runs. A LUT read waits for its window, from
 the end of a build to 536 cycles after the strobe, and a LUT read issued
 after the window closes waits for the next strobe. No window opens before
 the first strobe taken after a pixel reset. A waiting command is served
-within a few pixel cycles once its window opens or the build ends. A lane
+within five pixel cycles once its window opens or the build ends. A lane
 number above 5 reads lane 5.
 
 .. list-table::
@@ -350,7 +350,9 @@ number above 5 reads lane 5.
 While ``hold_valid`` is 0, bits 20:0 read 0. The hold time and
 ``hold_valid`` change at the taken strobe, and the octave at the frame
 start. ``lut_valid`` stays set during a build that follows a finished one.
-``strobe_ignored`` clears with ``rate_mismatch`` at a status read.
+``strobe_ignored`` clears with ``rate_mismatch`` at a status read. The
+status is captured and both bits are cleared at one pixel edge, and an
+event at that edge sets its bit again, so the next status read returns it.
 
 Requests that meet
 ------------------
@@ -418,4 +420,6 @@ ready outputs low until the next strobe, returns the pixel-side
 configuration to its reset values and sets ``config_lost``, and a ring reset
 loses the packet in flight and returns the ring registers to their reset
 values. Neither loses a commit or a mailbox command that the ring side still
-holds.
+holds. A mailbox command whose acknowledge meets a pixel reset on its way to
+the ring side is served again after the reset, and ``MB_RDATA`` gets the
+word of that service.

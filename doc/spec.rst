@@ -395,6 +395,20 @@ own LUT. A request that the pixel side has not served when a pixel reset
 comes is served after it. Every command is safe to repeat, except that the
 status read clears the rate-mismatch bit.
 
+A pixel reset leaves the pixel side's copy of the command and its result
+register as they are, so the result stays steady until the ring side has
+taken it. An acknowledge can still be in the ring side's synchronizer when
+the pixel reset comes. The ring side therefore voids every acknowledge from
+the ring edge that first sees the pixel reset until that synchronizer reads
+low again, keeps its request up meanwhile, and takes the acknowledge of the
+service after the reset. The pixel reset's synchronizer is cleared from the
+pin and can fall at any time, so it reaches the acknowledge only through one
+register, and busy, request and ``MB_RDATA`` never split on it.
+
+A status read captures the pixel status and clears ``rate_mismatch`` and
+``strobe_ignored`` at one pixel edge. An event at that edge sets its bit
+after the clear, so the next status read returns it.
+
 Clocks, resets and modes
 ------------------------
 
@@ -436,6 +450,13 @@ host repeats every mailbox command that a ring reset may have cut.
 
 SRAM contents survive either reset. At power-up they are unknown, so the
 host loads every surface that the builder can reach before it enables droop.
+The surface store's enables are cleared by the pixel reset only at a clock
+edge, and its address and data registers have no reset, so a pixel reset
+never cuts a write or changes the pins while the macro takes them. The
+builder's LUT write port is built the same way. The lanes' LUT read enable
+and the grid buffer's inputs, which come straight from the input stage, the
+engine and the fill, take the reset at once. Every LUT is rebuilt and the
+grid buffer refilled after a pixel reset before either is read.
 
 Modes
 ~~~~~

@@ -299,16 +299,14 @@ module dmr_builder (
     end
   end
 
-  // surface store port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      surface_en <= 1'b0;
-      surface_we <= 1'b0;
-      surface_addr <= 9'd0;
-      surface_wdata <= 32'd0;
-    end else begin
-      surface_en <= 1'b0;
-      surface_we <= 1'b0;
+  // Surface store port. A pixel reset clears the enables at a clock edge
+  // and leaves address and data as they are, so that it never cuts a write
+  // or changes the pins while the macro takes them.
+  always_ff @(posedge clk) begin
+    surface_en <= 1'b0;
+    surface_we <= 1'b0;
+
+    if (rst_n) begin
       if (fetch_issue) begin
         surface_en <= 1'b1;
         surface_addr <= {fetch_upper ? surface_upper : surface_lower, period[5:0]};
@@ -331,20 +329,13 @@ module dmr_builder (
     .rdata   (surface_rdata)
   );
 
-  // LUT control port
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lut_en <= 6'd0;
-      lut_we <= 1'b0;
-      lut_addr_lower <= 8'd0;
-      lut_addr_upper <= 8'd0;
-      for (int c = 0; c < 3; c++) begin
-        lut_wdata[c] <= 32'd0;
-      end
-    end else begin
-      lut_en <= 6'd0;
-      lut_we <= 1'b0;
+  // LUT control port, with the enables cleared at a clock edge as at the
+  // surface store
+  always_ff @(posedge clk) begin
+    lut_en <= 6'd0;
+    lut_we <= 1'b0;
 
+    if (rst_n) begin
       if (accept_lut) begin
         lut_en[lane] <= 1'b1;
         lut_addr_lower <= access_addr[7:0];

@@ -59,6 +59,7 @@ module dmr_config_cdc #(
 );
 
   localparam logic [31:0] CONTROL_RESET = dmr_pkg::CONTROL_RESET;
+  localparam logic [1:0] OP_SURFACE_WRITE = 2'd0;
   localparam logic [1:0] OP_STATUS = 2'd3;
 
   typedef enum logic [1:0] {
@@ -79,6 +80,7 @@ module dmr_config_cdc #(
   logic           mailbox_request;
   logic           commit_ack_seen;
   logic           mailbox_ack_seen;
+  logic           mailbox_void;
   logic           pixel_running;
 
   // pixel side of the handshakes
@@ -145,16 +147,31 @@ module dmr_config_cdc #(
         commit_request <= 1'b1;
       end
 
-      if (mailbox_ack_seen) begin
+      if (mailbox_ack_seen && !mailbox_void) begin
         mailbox_request <= 1'b0;
-      end else if (mailbox_busy) begin
+      end else if (mailbox_busy && !mailbox_ack_seen) begin
         mailbox_request <= 1'b1;
       end
     end
   end
 
+  // Void an acknowledge that a pixel reset may have overtaken, and keep the
+  // request up so that the command is served again after the reset. The void
+  // ends once the old acknowledge has left the synchronizer. The pixel reset
+  // is registered here alone, since its synchronizer is cleared from the pin
+  // and can fall at any time.
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      mailbox_void <= 1'b0;
+    end else if (pixel_reset) begin
+      mailbox_void <= 1'b1;
+    end else if (!mailbox_ack_seen) begin
+      mailbox_void <= 1'b0;
+    end
+  end
+
   assign commit_ack = commit_request && commit_ack_seen;
-  assign mailbox_ack = mailbox_request && mailbox_ack_seen;
+  assign mailbox_ack = mailbox_request && mailbox_ack_seen && !mailbox_void;
   assign mailbox_rdata = mailbox_result;
 
   dmr_sync u_commit_request_sync (
@@ -282,28 +299,21 @@ module dmr_config_cdc #(
   // mailbox handshake
   assign mailbox_load = (mailbox_state == MAILBOX_IDLE) && mailbox_request_seen;
 
+  // The status is captured and cleared at one edge, and an event of that
+  // edge still sets its bit, so that a later read returns it.
+  assign status_clear = (mailbox_state == MAILBOX_CHECK) && (mailbox_count == 2'd2) && mailbox_request_seen
+                        && (access_op == OP_STATUS);
+
   always_ff @(posedge clk_pix or negedge rst_pix_n) begin
     if (!rst_pix_n) begin
       mailbox_state <= MAILBOX_IDLE;
       mailbox_count <= 2'd0;
       mailbox_ack_pix <= 1'b0;
-      mailbox_result <= 32'd0;
       access_req <= 1'b0;
-      access_op <= 2'd0;
-      access_addr <= 9'd0;
-      access_lane <= 3'd0;
-      access_wdata <= 32'd0;
-      status_clear <= 1'b0;
     end else begin
-      status_clear <= 1'b0;
-
       case (mailbox_state)
         MAILBOX_IDLE: begin
           if (mailbox_load) begin
-            access_op <= mailbox_op;
-            access_addr <= mailbox_addr;
-            access_lane <= mailbox_lane;
-            access_wdata <= mailbox_wdata;
             mailbox_count <= 2'd0;
             mailbox_state <= MAILBOX_CHECK;
           end
@@ -314,8 +324,6 @@ module dmr_config_cdc #(
             if (!mailbox_request_seen) begin
               mailbox_state <= MAILBOX_IDLE;
             end else if (access_op == OP_STATUS) begin
-              mailbox_result <= {6'd0, pixel_status};
-              status_clear <= 1'b1;
               mailbox_ack_pix <= 1'b1;
               mailbox_state <= MAILBOX_ACK;
             end else begin
@@ -329,9 +337,6 @@ module dmr_config_cdc #(
           // that the builder has already taken completes there, unacknowledged.
           if (access_done) begin
             access_req <= 1'b0;
-            if (access_op != 2'd0) begin
-              mailbox_result <= access_rdata;
-            end
             if (mailbox_request_seen) begin
               mailbox_ack_pix <= 1'b1;
               mailbox_state <= MAILBOX_ACK;
@@ -350,6 +355,24 @@ module dmr_config_cdc #(
           end
         end
       endcase
+    end
+  end
+
+  // Keep the command and its result through a pixel reset. The result then
+  // holds until the ring side has taken it, and a surface write that meets
+  // the reset keeps its address and data.
+  always_ff @(posedge clk_pix) begin
+    if (mailbox_load) begin
+      access_op <= mailbox_op;
+      access_addr <= mailbox_addr;
+      access_lane <= mailbox_lane;
+      access_wdata <= mailbox_wdata;
+    end
+
+    if (status_clear) begin
+      mailbox_result <= {6'd0, pixel_status};
+    end else if (mailbox_state == MAILBOX_EXEC && access_done && access_op != OP_SURFACE_WRITE) begin
+      mailbox_result <= access_rdata;
     end
   end
 
