@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=stalls", "+test=modes", "+test=strobes", "+test=pixel_reset", "+test=ring_reset", "+test=ring", "+test=hold", "+test=settle", "+test=full_frame"]
+    "plusargs": ["+test=workload", "+test=stalls", "+test=modes", "+test=strobes", "+test=pixel_reset", "+test=ring_reset", "+test=ring", "+test=hold", "+test=settle", "+test=full_frame", "+test=mailbox_pixel_reset", "+test=status_race"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/dmr_model.sv",

@@ -41,7 +41,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=mailbox_pixel_reset",
+      "+test=status_race"
     ]
   },
   "spec": "doc/spec.rst",

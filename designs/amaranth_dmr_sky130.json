@@ -50,7 +50,9 @@
       "+test=ring",
       "+test=hold",
       "+test=settle",
-      "+test=full_frame"
+      "+test=full_frame",
+      "+test=mailbox_pixel_reset",
+      "+test=status_race"
     ]
   },
   "spec": "doc/spec.rst",

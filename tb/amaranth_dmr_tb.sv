@@ -2152,6 +2152,165 @@ module amaranth_dmr_tb;
     wait_frame_done();
   endtask
 
+  // first rising edge of clk_pix after a time
+  function automatic longint pixel_edge_after(real moment);
+    return longint'($floor(moment / pix_period + 0.5)) + 1;
+  endfunction
+
+  // MB_CMD write, then a pixel reset of two cycles a quarter cycle after the pixel edge delay cycles past nibble 11
+  task automatic mailbox_command_reset(logic [31:0] command, int delay);
+    logic [31:0] returned;
+    logic [3:0] status;
+    int start;
+    longint sample_edge;
+    start = effect_count;
+    ring_send(4'h8, 4'h0, ADDRESS_MB_CMD, command);
+    while (effect_count == start)
+      @(pixel_tick);
+    sample_edge = pixel_edge_after(effect_time - 0.5 * ring_period);
+    wait_pixel_edge(sample_edge + delay - 1);
+    pixel_reset_assert();
+    pixel_cycles(1);
+    pixel_reset_release();
+    ring_receive(returned, status);
+    if (status !== 4'h1)
+      fail($sformatf("MB_CMD write returned status 0x%h", status));
+    apply_write(ADDRESS_MB_CMD, command, status[1]);
+  endtask
+
+  task automatic test_mailbox_pixel_reset();
+    localparam int READ_ADDRESS = 22;
+    localparam int WRITE_ADDRESS = 84;
+    logic [31:0] value;
+
+    // A write whose address pins clear one by one can land on any word whose set bits are a subset of the address.
+    note("loading the surface words under test");
+    surface_write(READ_ADDRESS, random_word());
+    for (int address = 0; address < 512; address++)
+      if ((address & ~WRITE_ADDRESS) == 0)
+        surface_write(address, random_word());
+
+    // Status reads are left out, since the pixel status after a pixel reset
+    // may legally read 0 and a lost result would not show.
+    note("pixel reset while a surface read is answered");
+    for (int delay = 10; delay <= 36; delay++) begin
+      note($sformatf("surface read of word %0d, pixel reset %0d cycles after nibble 11 of the MB_CMD write", READ_ADDRESS,
+                     delay));
+      mailbox_command_reset(command_word(OP_SURFACE_READ, 0, READ_ADDRESS), delay);
+      mailbox_wait();
+      reg_check(ADDRESS_MB_RDATA);
+    end
+
+    note("pixel reset while a surface write reaches the macro");
+    for (int delay = 4; delay <= 24; delay++) begin
+      note($sformatf("surface write of word %0d, pixel reset %0d cycles after nibble 11 of the MB_CMD write", WRITE_ADDRESS,
+                     delay));
+      reg_write(ADDRESS_MB_WDATA, random_word());
+      mailbox_command_reset(command_word(OP_SURFACE_WRITE, 0, WRITE_ADDRESS), delay);
+      mailbox_wait();
+      mailbox_read(OP_SURFACE_READ, 0, WRITE_ADDRESS, value);
+    end
+    note("words that a partly cleared write address can reach");
+    for (int address = 0; address < 512; address++)
+      if ((address & ~WRITE_ADDRESS) == 0)
+        mailbox_read(OP_SURFACE_READ, 0, address, value);
+    mailbox_read(OP_SURFACE_READ, 0, READ_ADDRESS, value);
+
+    note("frame after the resets");
+    next_strobe = pix_edge + 100;
+    frame(3000, 8, PATTERN_RAMP, 540, 0);
+  endtask
+
+  // A status read whose capture edge the bench knows. The event is a strobe
+  // placed offset cycles from the edge at which it sets its sticky bit. The
+  // racing read and the next one must return the bit between them once.
+  task automatic status_capture_race(bit rate_event, int offset);
+    logic [31:0] command;
+    logic [31:0] returned;
+    logic [31:0] racing;
+    logic [31:0] next;
+    logic [31:0] unsure;
+    logic [3:0] status;
+    real sample_time;
+    longint capture_edge;
+    int flag;
+    string name;
+
+    // nibble 11 of a packet queued now is sampled at the rising ring edge 12.5 cycles later
+    @(ring_tick);
+    sample_time = $realtime + 12.5 * ring_period;
+    capture_edge = pixel_edge_after(sample_time + ring_period) + 5;
+    if (rate_event) begin
+      schedule_strobe(capture_edge - 18 + offset, 7, 0, 0, PATTERN_RAMP);
+      flag = 23;
+      name = "rate_mismatch";
+      unsure = 32'h009C_0000;
+    end else begin
+      schedule_strobe(capture_edge - 1 + offset, 0, 0, 0, PATTERN_RAMP);
+      flag = 24;
+      name = "strobe_ignored";
+      unsure = 32'h0100_0000;
+    end
+    command = command_word(OP_STATUS_READ, 0, 0);
+    ring_send(4'h8, 4'h0, ADDRESS_MB_CMD, command);
+    ring_receive(returned, status);
+    if (status !== 4'h1)
+      fail($sformatf("MB_CMD write returned status 0x%h", status));
+    if (effect_time - 0.5 * ring_period != sample_time)
+      fail("bench: MB_CMD write not sampled at the planned ring edge");
+    apply_write(ADDRESS_MB_CMD, command, status[1]);
+
+    // the racing read may return the bit or leave it to the next one
+    mailbox_wait();
+    mb_rdata_mask = mb_rdata_mask & ~unsure;
+    reg_read(ADDRESS_MB_RDATA, racing);
+    mailbox_start(OP_STATUS_READ, 0, 0);
+    mailbox_wait();
+    mb_rdata_mask = mb_rdata_mask & ~32'(1 << flag);
+    reg_read(ADDRESS_MB_RDATA, next);
+    note($sformatf("%s set %0d cycles from the status capture: racing read 0x%h, next read 0x%h", name, offset, racing, next));
+    if (!racing[flag] && !next[flag])
+      fail($sformatf("%s set %0d cycles from the status capture returned by neither read", name, offset));
+    if (racing[flag] && next[flag])
+      fail($sformatf("%s set %0d cycles from the status capture returned by both reads", name, offset));
+  endtask
+
+  task automatic test_status_race();
+    longint taken;
+
+    // One unit is one cycle and T0 is 256 units, so strobes 1,024 to 2,047 cycles apart measure octave 2.
+    configure(make_config(0, 0, 8, 0));
+    taken = pix_edge + 100;
+    schedule_strobe(taken, 2, 0, 0, PATTERN_RAMP);
+    wait_pixel_edge(taken + 20);
+
+    note("ignored strobe moved one cycle at a time across the status capture");
+    for (int offset = -8; offset <= 6; offset++) begin
+      taken = (pix_edge + 20 > taken + 1100) ? pix_edge + 20 : taken + 1100;
+      schedule_strobe(taken, 2, 0, 0, PATTERN_RAMP);
+      wait_pixel_edge(taken + 100);
+      status_capture_race(0, offset);
+    end
+
+    note("strobes 1,500 cycles apart announced as octave 7 set rate_mismatch");
+    taken = (pix_edge + 20 > taken + 1100) ? pix_edge + 20 : taken + 1100;
+    schedule_strobe(taken, 7, 0, 0, PATTERN_RAMP);
+    wait_pixel_edge(taken + 20);
+    check_status("before the rate checks");
+    for (int offset = -5; offset <= 5; offset++) begin
+      if (dmr_model::last_strobe_edge + 1450 < pix_edge)
+        fail("bench: rate check sweep fell behind its strobes");
+      wait_pixel_edge(dmr_model::last_strobe_edge + 1450);
+      status_capture_race(1, offset);
+    end
+
+    note("frame after the races");
+    next_strobe = pix_edge + 100;
+    if (next_strobe < dmr_model::last_strobe_edge + 1100)
+      next_strobe = dmr_model::last_strobe_edge + 1100;
+    frame(3000, 8, PATTERN_RAMP, 540, 0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
@@ -2207,6 +2366,16 @@ module amaranth_dmr_tb;
         watchdog_edges = 1200000;
         bring_up();
         test_full_frame();
+      end
+      "mailbox_pixel_reset": begin
+        watchdog_edges = 200000;
+        bring_up();
+        test_mailbox_pixel_reset();
+      end
+      "status_race": begin
+        watchdog_edges = 200000;
+        bring_up();
+        test_status_race();
       end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
