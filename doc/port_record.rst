@@ -111,6 +111,13 @@ A range such as ``g_lane[0:5]`` stands for every index in it.
      - ``u_stage1 u_stage2``
      - ``sg13g2_dfrbpq_1``
      - reset flop with Q only
+   * - ``u_store_reset``
+     - builder and mailbox reset, two clock edges after the pixel reset
+     - ``u_stage1 u_stage2``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``u_stage1 u_stage2``
+     - ``sg13g2_dfrbpq_1``
+     - reset flop with Q only
    * - ``u_config_cdc.u_commit_request_sync``
      - commit request synchronizer
      - ``u_stage1 u_stage2``

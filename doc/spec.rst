@@ -403,7 +403,10 @@ the ring edge that first sees the pixel reset until that synchronizer reads
 low again, keeps its request up meanwhile, and takes the acknowledge of the
 service after the reset. The pixel reset's synchronizer is cleared from the
 pin and can fall at any time, so it reaches the acknowledge only through one
-register, and busy, request and ``MB_RDATA`` never split on it.
+register, and busy, request and ``MB_RDATA`` never split on it. The void
+relies on the pixel side taking at least nine pixel cycles after the reset
+pin rises to acknowledge again (77 ns at 117.5 MHz), while the ring side
+sees the reset end within one ring cycle (40 ns).
 
 A status read captures the pixel status and clears ``rate_mismatch`` and
 ``strobe_ignored`` at one pixel edge. An event at that edge sets its bit
@@ -450,13 +453,20 @@ host repeats every mailbox command that a ring reset may have cut.
 
 SRAM contents survive either reset. At power-up they are unknown, so the
 host loads every surface that the builder can reach before it enables droop.
-The surface store's enables are cleared by the pixel reset only at a clock
-edge, and its address and data registers have no reset, so a pixel reset
-never cuts a write or changes the pins while the macro takes them. The
-builder's LUT write port is built the same way. The lanes' LUT read enable
-and the grid buffer's inputs, which come straight from the input stage, the
-engine and the fill, take the reset at once. Every LUT is rebuilt and the
-grid buffer refilled after a pixel reset before either is read.
+The builder and the pixel side of the mailbox take the pixel reset through
+a second two-stage synchronizer, so they enter and leave reset two pixel
+edges after the rest of the pixel domain, and always just after a clock
+edge. The surface store's enables are cleared by that reset at a clock
+edge, and its address and data registers, like the mailbox's copy of the
+command, have no reset. Every input of the surface store's pins therefore
+settles within the cycle in which the reset arrives, and a pixel reset never
+starts, cuts or corrupts a write. The builder's LUT write port is built the
+same way. The lanes' LUT read enable and the grid buffer's inputs, which
+come straight from the input stage, the engine and the fill, take the reset
+at once. The lanes read a LUT only while the LUT-valid flag is set, which
+only a completed build sets, and the engine reads only grid rows written in
+the current frame. A mailbox LUT read while the flag is clear returns the
+table as the reset left it.
 
 Modes
 ~~~~~

@@ -44,6 +44,8 @@ module amaranth_dmr (
 
   logic        clk;
   logic        rst_n;
+  logic        store_released_n;
+  logic        store_rst_n;
   logic        ring_rst_n;
 
   // input stage
@@ -152,6 +154,19 @@ module amaranth_dmr (
     .test_mode (test_mode),
     .rst_n     (ring_rst_n)
   );
+
+  // Reset the builder and the pixel side of the mailbox two edges later, so
+  // that a pixel reset reaches the registers behind the SRAM pins only just
+  // after a clock edge. Asserted from the pin, it could change their inputs
+  // inside the setup window and let a write start with a mixed address.
+  dmr_sync u_store_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (store_released_n)
+  );
+
+  assign store_rst_n = test_mode ? rst_pix_n : store_released_n;
 
   // pixel path
   dmr_input_stage u_input (
@@ -284,7 +299,7 @@ module amaranth_dmr (
 
   dmr_builder u_builder (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (store_rst_n),
     .scan_en        (scan_en),
     .build_start    (build_start),
     .build_direct   (build_direct),
@@ -314,7 +329,7 @@ module amaranth_dmr (
     .PLANES (PLANES)
   ) u_config_cdc (
     .clk_pix           (clk),
-    .rst_pix_n         (rst_n),
+    .rst_pix_n         (store_rst_n),
     .scan_en           (scan_en),
     .frame_start       (frame_start),
     .seq_busy          (seq_busy),
