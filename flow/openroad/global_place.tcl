@@ -20,8 +20,10 @@ set channel_box [list \
   [[[lindex $lut_macros 2] getBBox] xMax] [expr {[[[lindex $lut_macros 3] getBBox] yMin] - [dbu $::env(MACRO_PIN_HALO)]}]]
 set channel_blockage [odb::dbBlockage_create [block] {*}$channel_box]
 
-# Place
-global_placement -density $::env(PLACE_DENSITY) -routability_driven
+# Place for timing as well as wire length. Placed for wire length alone,
+# the builder stretched along the LUT bank, and its decay product path
+# crossed the core four times, 0.6 ns short after the tree's repair.
+global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 stage_note "global placement done"
 
 # Stitch the scan chains by location, then place the new buffers
