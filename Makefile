@@ -601,6 +601,28 @@ xcheck-selftest: $(XCHECK_VVP)
 	  echo "[selftest] FAIL: outputs without a reset were not caught"; exit 1; \
 	fi
 
+# The bench's pixel reset sweep with the surface store's enable checked at
+# the macro, which the bench itself may not reach. The RTL with the old
+# asynchronous clear of the surface port must fail it.
+SRAM_ENABLE_DIR := build/sram_enable
+SRAM_ENABLE_CASE := tests/cases/surface_enable_async_clear.patch
+.PHONY: sram-enable sram-enable-selftest
+sram-enable:
+	@flow/scripts/sram_enable.sh $(SRAM_ENABLE_DIR)/rtl $(SLOW_LIB) $(RTL_FILES)
+
+sram-enable-selftest:
+	@rm -rf $(SRAM_ENABLE_DIR)/case && mkdir -p $(SRAM_ENABLE_DIR)/case
+	@cp $(RTL_FILES) $(SRAM_ENABLE_DIR)/case/
+	@patch -s -d $(SRAM_ENABLE_DIR)/case -p2 < $(SRAM_ENABLE_CASE) || { echo "[selftest] FAIL: $(SRAM_ENABLE_CASE) does not apply"; exit 1; }
+	@if flow/scripts/sram_enable.sh $(SRAM_ENABLE_DIR)/case_run $(SLOW_LIB) $(addprefix $(SRAM_ENABLE_DIR)/case/,$(notdir $(RTL_FILES))) \
+	    > $(SRAM_ENABLE_DIR)/selftest.log 2>&1; then \
+	  cat $(SRAM_ENABLE_DIR)/selftest.log; echo "[selftest] FAIL: the asynchronous clear of the surface port was not caught"; exit 1; \
+	elif grep -q '^SRAM ENABLE FAIL' $(SRAM_ENABLE_DIR)/case_run/run.log; then \
+	  echo "[selftest] ok: the asynchronous clear of the surface port is caught"; \
+	else \
+	  cat $(SRAM_ENABLE_DIR)/selftest.log; echo "[selftest] FAIL: the check failed without seeing the enable move"; exit 1; \
+	fi
+
 # Scan shift through every chain, in Verilator on the stitched netlist with
 # cell models that Yosys writes from the kit's Liberty
 SCAN_ODB ?= $(PLACED_ODB)
@@ -643,7 +665,7 @@ SKY130_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,struc
 signoff:
 	@status=0; \
 	for step in route views check-views power-sources-check check-floorplan synth-sky130 sky130-db time-sky130 clock-report \
-	    "scan-shift scan-shift-selftest SCAN_ODB=$(FINAL_ODB)" xcheck check-instance-map \
+	    "scan-shift scan-shift-selftest SCAN_ODB=$(FINAL_ODB)" xcheck sram-enable check-instance-map \
 	    "compare-netlists COMPARE_IHP_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v"; do \
 	  echo "[signoff] make $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "[signoff] FAIL: make $$step"; status=1; }; \
@@ -672,6 +694,8 @@ ci:
 	$(MAKE) --no-print-directory scan-shift-selftest
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory xcheck-selftest
+	$(MAKE) --no-print-directory sram-enable
+	$(MAKE) --no-print-directory sram-enable-selftest
 	$(MAKE) --no-print-directory check-instance-map
 	$(MAKE) --no-print-directory check-instance-map-selftest
 
