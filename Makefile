@@ -602,8 +602,8 @@ xcheck-selftest: $(XCHECK_VVP)
 	fi
 
 # The bench's pixel reset sweep with the surface store's enable checked at
-# the macro, which the bench itself may not reach. The RTL with the old
-# asynchronous clear of the surface port must fail it.
+# the macro, which the bench itself may not reach. The RTL with the surface
+# port cleared from the pixel reset at once, as before its mend, must fail.
 SRAM_ENABLE_DIR := build/sram_enable
 SRAM_ENABLE_CASE := tests/cases/surface_enable_async_clear.patch
 .PHONY: sram-enable sram-enable-selftest

@@ -16,8 +16,9 @@ module dmr_sram_enable_check (
     edge_time = $realtime;
   end
 
+  // judge only real changes once the clock has run
   always @(enable) begin
-    if (!$isunknown({enable_last, enable}) && $realtime != edge_time) begin
+    if (edge_time >= 0.0 && enable !== enable_last && !$isunknown({enable_last, enable}) && $realtime != edge_time) begin
       moves++;
       $display("SRAM ENABLE FAIL %m: A_MEN went from %b to %b at %0.3f ns, %0.3f ns after the last rising edge of A_CLK",
                enable_last, enable, $realtime, $realtime - edge_time);
