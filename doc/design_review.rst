@@ -196,12 +196,13 @@ Second review
 Color columns and clock distribution
 ------------------------------------
 
-The change of release 1.3, lanes in three color columns and a clock
+The color-column plan, lanes in three color columns and a clock
 distributed to area taps with local trees, was reviewed in the same way,
 against the requirements and the floorplan, color column and clock
 sections of the specification. The review worked hand figures from the
 kit's Liberty and LEF views and ran nothing. The runs named below are in
-the run records.
+the run records. The plan was built at commit ``0b47697`` and is not in the
+current flow, which places and clocks the block as release 1.2 does.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +295,86 @@ the run records.
      - A column under a macro taller than the grid buffers ends at that
        macro's halo.
      - ``make check-floorplan`` (columns clear of every macro's halo)
+
+Reset and status mends
+----------------------
+
+Three faults of the pixel reset and status paths were mended in the RTL,
+and the mends were then reviewed in the same way against the
+specification's Mailbox and Resets sections. The review worked the RTL by
+hand and ran the configuration crossing alone, with behavioural stubs for
+its neighbours, over 16,230 reset timings at both pixel clock periods. That
+simulation is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 7 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A pixel reset 19 to 27 pixel cycles after the ring edge that samples
+       nibble 11 of a mailbox read command clears the result while the
+       acknowledge is in the ring side's synchronizer. The command
+       completes and ``MB_RDATA`` reads 0.
+     - high
+     - The result and the command copy have no reset. The ring side voids
+       every acknowledge from the pixel reset until its synchronizer reads
+       low, and keeps its request, so the command is served again.
+     - bench ``test=mailbox_pixel_reset``
+   * - M2
+     - A sticky status bit set at the edge where a status read captures
+       the status is cleared at the next edge, before any read returns it.
+     - medium
+     - The status is captured and cleared at one edge, and a set at that
+       edge wins.
+     - bench ``test=status_race``
+   * - M3
+     - A pixel reset just before the surface store's clock edge clears
+       enable, address and data through the reset tree at different times,
+       so the macro can write a partly cleared word to another address.
+     - high
+     - The surface port's enables clear only at a clock edge, and its
+       address and data have no reset. The builder's LUT write port is
+       built the same way.
+     - ``make sram-enable``, which fails on the port as it was
+   * - M4
+     - With the enables cleared at an edge, a reset asserted from the pin
+       inside their setup window still changes the port registers' inputs
+       over paths of different delay, so a write can start with a mixed
+       address.
+     - medium
+     - The builder and the pixel side of the mailbox take the reset
+       through a second synchronizer, so it reaches them just after a
+       clock edge and their inputs settle within the cycle.
+     - Timing of the reset paths at sign-off, and ``make sram-enable``
+   * - M5
+     - A pixel reset that cuts a build leaves the LUTs half rebuilt, and
+       with droop off a mailbox LUT read in the next window returns such
+       a word.
+     - low
+     - None. The lanes read a LUT only while the LUT-valid flag is set,
+       and the specification states what a LUT read returns before a
+       build.
+     - Specification, section Resets
+   * - M6
+     - A ring reset between the status capture and the ring side's
+       acknowledge drops the acknowledge after the sticky bits were
+       cleared, so those events are never returned.
+     - low
+     - None. A ring reset drops a started command's acknowledge, and the
+       host repeats its commands after one.
+     - Specification, section Resets
+   * - M7
+     - The void holds only while the pixel side takes longer to answer
+       again after its reset (nine pixel cycles) than the ring side takes
+       to see the reset end (one ring cycle). A pixel clock period under
+       4.4 ns would deadlock the handshake.
+     - low
+     - None needed at the specified clocks, with 37 ns to spare at
+       117.5 MHz. The specification states the margin.
+     - Specification, section Mailbox
+
