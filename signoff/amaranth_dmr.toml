@@ -94,7 +94,7 @@ reason = "bits 31:24 of a grid feed word are not used, as the interface specific
 # Feed points where the chip's TopMetal2 straps (pitch 151.2 um) cross
 # the block's TopMetal1 straps. Written by flow/scripts/power_sources.tcl.
 sources.VDD = [["TopMetal1", 28.98, 37.80], ["TopMetal1", 104.58, 37.80], ["TopMetal1", 180.18, 37.80], ["TopMetal1", 255.78, 37.80], ["TopMetal1", 331.38, 37.80], ["TopMetal1", 406.98, 37.80], ["TopMetal1", 482.58, 37.80], ["TopMetal1", 558.18, 37.80], ["TopMetal1", 633.78, 37.80], ["TopMetal1", 709.38, 37.80], ["TopMetal1", 740.18, 37.80], ["TopMetal1", 784.98, 37.80], ["TopMetal1", 860.58, 37.80], ["TopMetal1", 936.18, 37.80], ["TopMetal1", 1011.78, 37.80], ["TopMetal1", 1087.38, 37.80], ["TopMetal1", 1162.98, 37.80], ["TopMetal1", 1191.62, 37.80], ["TopMetal1", 1238.58, 37.80], ["TopMetal1", 1314.18, 37.80], ["TopMetal1", 1389.78, 37.80], ["TopMetal1", 1465.38, 37.80], ["TopMetal1", 1540.98, 37.80], ["TopMetal1", 1616.58, 37.80], ["TopMetal1", 1692.18, 37.80], ["TopMetal1", 1767.78, 37.80], ["TopMetal1", 1843.38, 37.80], ["TopMetal1", 1918.98, 37.80], ["TopMetal1", 1994.58, 37.80], ["TopMetal1", 2070.18, 37.80], ["TopMetal1", 2145.78, 37.80], ["TopMetal1", 2221.38, 37.80], ["TopMetal1", 28.98, 189.00], ["TopMetal1", 104.58, 189.00], ["TopMetal1", 180.18, 189.00], ["TopMetal1", 255.78, 189.00], ["TopMetal1", 331.38, 189.00], ["TopMetal1", 406.98, 189.00], ["TopMetal1", 482.58, 189.00], ["TopMetal1", 558.18, 189.00], ["TopMetal1", 633.78, 189.00], ["TopMetal1", 709.38, 189.00], ["TopMetal1", 784.98, 189.00], ["TopMetal1", 860.58, 189.00], ["TopMetal1", 936.18, 189.00], ["TopMetal1", 1011.78, 189.00], ["TopMetal1", 1087.38, 189.00], ["TopMetal1", 1162.98, 189.00], ["TopMetal1", 1238.58, 189.00], ["TopMetal1", 1314.18, 189.00], ["TopMetal1", 1389.78, 189.00], ["TopMetal1", 1465.38, 189.00], ["TopMetal1", 1540.98, 189.00], ["TopMetal1", 1616.58, 189.00], ["TopMetal1", 1692.18, 189.00], ["TopMetal1", 1767.78, 189.00], ["TopMetal1", 1843.38, 189.00], ["TopMetal1", 1918.98, 189.00], ["TopMetal1", 1994.58, 189.00], ["TopMetal1", 2070.18, 189.00], ["TopMetal1", 2145.78, 189.00], ["TopMetal1", 2221.38, 189.00], ["TopMetal1", 28.98, 340.20], ["TopMetal1", 104.58, 340.20], ["TopMetal1", 180.18, 340.20], ["TopMetal1", 255.78, 340.20], ["TopMetal1", 331.38, 340.20], ["TopMetal1", 406.98, 340.20], ["TopMetal1", 482.58, 340.20], ["TopMetal1", 558.18, 340.20], ["TopMetal1", 633.78, 340.20], ["TopMetal1", 709.38, 340.20], ["TopMetal1", 740.18, 340.20], ["TopMetal1", 784.98, 340.20], ["TopMetal1", 860.58, 340.20], ["TopMetal1", 936.18, 340.20], ["TopMetal1", 1011.78, 340.20], ["TopMetal1", 1087.38, 340.20], ["TopMetal1", 1162.98, 340.20], ["TopMetal1", 1191.62, 340.20], ["TopMetal1", 1238.58, 340.20], ["TopMetal1", 1314.18, 340.20], ["TopMetal1", 1389.78, 340.20], ["TopMetal1", 1465.38, 340.20], ["TopMetal1", 1540.98, 340.20], ["TopMetal1", 1616.58, 340.20], ["TopMetal1", 1692.18, 340.20], ["TopMetal1", 1767.78, 340.20], ["TopMetal1", 1843.38, 340.20], ["TopMetal1", 1918.98, 340.20], ["TopMetal1", 1994.58, 340.20], ["TopMetal1", 2070.18, 340.20], ["TopMetal1", 2145.78, 340.20], ["TopMetal1", 2221.38, 340.20], ["TopMetal1", 28.98, 491.40], ["TopMetal1", 104.58, 491.40], ["TopMetal1", 180.18, 491.40], ["TopMetal1", 255.78, 491.40], ["TopMetal1", 331.38, 491.40], ["TopMetal1", 406.98, 491.40], ["TopMetal1", 482.58, 491.40], ["TopMetal1", 558.18, 491.40], ["TopMetal1", 633.78, 491.40], ["TopMetal1", 709.38, 491.40], ["TopMetal1", 784.98, 491.40], ["TopMetal1", 860.58, 491.40], ["TopMetal1", 936.18, 491.40], ["TopMetal1", 1011.78, 491.40], ["TopMetal1", 1087.38, 491.40], ["TopMetal1", 1162.98, 491.40], ["TopMetal1", 1238.58, 491.40], ["TopMetal1", 1314.18, 491.40], ["TopMetal1", 1389.78, 491.40], ["TopMetal1", 1465.38, 491.40], ["TopMetal1", 1540.98, 491.40], ["TopMetal1", 1616.58, 491.40], ["TopMetal1", 1692.18, 491.40], ["TopMetal1", 1767.78, 491.40], ["TopMetal1", 1843.38, 491.40], ["TopMetal1", 1918.98, 491.40], ["TopMetal1", 1994.58, 491.40], ["TopMetal1", 2070.18, 491.40], ["TopMetal1", 2145.78, 491.40], ["TopMetal1", 2221.38, 491.40], ["TopMetal1", 28.98, 642.60], ["TopMetal1", 104.58, 642.60], ["TopMetal1", 180.18, 642.60], ["TopMetal1", 255.78, 642.60], ["TopMetal1", 331.38, 642.60], ["TopMetal1", 406.98, 642.60], ["TopMetal1", 482.58, 642.60], ["TopMetal1", 558.18, 642.60], ["TopMetal1", 633.78, 642.60], ["TopMetal1", 709.38, 642.60], ["TopMetal1", 784.98, 642.60], ["TopMetal1", 860.58, 642.60], ["TopMetal1", 936.18, 642.60], ["TopMetal1", 1011.78, 642.60], ["TopMetal1", 1087.38, 642.60], ["TopMetal1", 1162.98, 642.60], ["TopMetal1", 1238.58, 642.60], ["TopMetal1", 1314.18, 642.60], ["TopMetal1", 1389.78, 642.60], ["TopMetal1", 1465.38, 642.60], ["TopMetal1", 1540.98, 642.60], ["TopMetal1", 1616.58, 642.60], ["TopMetal1", 1692.18, 642.60], ["TopMetal1", 1767.78, 642.60], ["TopMetal1", 1843.38, 642.60], ["TopMetal1", 1918.98, 642.60], ["TopMetal1", 1994.58, 642.60], ["TopMetal1", 2070.18, 642.60], ["TopMetal1", 2145.78, 642.60], ["TopMetal1", 2221.38, 642.60], ["TopMetal1", 28.98, 793.80], ["TopMetal1", 104.58, 793.80], ["TopMetal1", 180.18, 793.80], ["TopMetal1", 255.78, 793.80], ["TopMetal1", 331.38, 793.80], ["TopMetal1", 406.98, 793.80], ["TopMetal1", 482.58, 793.80], ["TopMetal1", 558.18, 793.80], ["TopMetal1", 633.78, 793.80], ["TopMetal1", 709.38, 793.80], ["TopMetal1", 784.98, 793.80], ["TopMetal1", 860.58, 793.80], ["TopMetal1", 936.18, 793.80], ["TopMetal1", 1011.78, 793.80], ["TopMetal1", 1087.38, 793.80], ["TopMetal1", 1162.98, 793.80], ["TopMetal1", 1238.58, 793.80], ["TopMetal1", 1314.18, 793.80], ["TopMetal1", 1389.78, 793.80], ["TopMetal1", 1465.38, 793.80], ["TopMetal1", 1540.98, 793.80], ["TopMetal1", 1616.58, 793.80], ["TopMetal1", 1692.18, 793.80], ["TopMetal1", 1767.78, 793.80], ["TopMetal1", 1843.38, 793.80], ["TopMetal1", 1918.98, 793.80], ["TopMetal1", 1994.58, 793.80], ["TopMetal1", 2070.18, 793.80], ["TopMetal1", 2145.78, 793.80], ["TopMetal1", 2221.38, 793.80], ["TopMetal1", 28.98, 945.00], ["TopMetal1", 104.58, 945.00], ["TopMetal1", 180.18, 945.00], ["TopMetal1", 255.78, 945.00], ["TopMetal1", 331.38, 945.00], ["TopMetal1", 406.98, 945.00], ["TopMetal1", 482.58, 945.00], ["TopMetal1", 558.18, 945.00], ["TopMetal1", 633.78, 945.00], ["TopMetal1", 709.38, 945.00], ["TopMetal1", 784.98, 945.00], ["TopMetal1", 860.58, 945.00], ["TopMetal1", 936.18, 945.00], ["TopMetal1", 1011.78, 945.00], ["TopMetal1", 1087.38, 945.00], ["TopMetal1", 1162.98, 945.00], ["TopMetal1", 1238.58, 945.00], ["TopMetal1", 1314.18, 945.00], ["TopMetal1", 1389.78, 945.00], ["TopMetal1", 1465.38, 945.00], ["TopMetal1", 1540.98, 945.00], ["TopMetal1", 1616.58, 945.00], ["TopMetal1", 1692.18, 945.00], ["TopMetal1", 1767.78, 945.00], ["TopMetal1", 1843.38, 945.00], ["TopMetal1", 1918.98, 945.00], ["TopMetal1", 1994.58, 945.00], ["TopMetal1", 2070.18, 945.00], ["TopMetal1", 2145.78, 945.00], ["TopMetal1", 2221.38, 945.00], ["TopMetal1", 28.98, 1096.20], ["TopMetal1", 104.58, 1096.20], ["TopMetal1", 180.18, 1096.20], ["TopMetal1", 255.78, 1096.20], ["TopMetal1", 331.38, 1096.20], ["TopMetal1", 406.98, 1096.20], ["TopMetal1", 482.58, 1096.20], ["TopMetal1", 558.18, 1096.20], ["TopMetal1", 633.78, 1096.20], ["TopMetal1", 709.38, 1096.20], ["TopMetal1", 784.98, 1096.20], ["TopMetal1", 860.58, 1096.20], ["TopMetal1", 936.18, 1096.20], ["TopMetal1", 1011.78, 1096.20], ["TopMetal1", 1087.38, 1096.20], ["TopMetal1", 1162.98, 1096.20], ["TopMetal1", 1238.58, 1096.20], ["TopMetal1", 1314.18, 1096.20], ["TopMetal1", 1389.78, 1096.20], ["TopMetal1", 1465.38, 1096.20], ["TopMetal1", 1540.98, 1096.20], ["TopMetal1", 1616.58, 1096.20], ["TopMetal1", 1692.18, 1096.20], ["TopMetal1", 1767.78, 1096.20], ["TopMetal1", 1843.38, 1096.20], ["TopMetal1", 1918.98, 1096.20], ["TopMetal1", 1994.58, 1096.20], ["TopMetal1", 2070.18, 1096.20], ["TopMetal1", 2145.78, 1096.20], ["TopMetal1", 2221.38, 1096.20]]
-sources.VSS = [["TopMetal1", 66.78, 113.40], ["TopMetal1", 142.38, 113.40], ["TopMetal1", 217.98, 113.40], ["TopMetal1", 293.58, 113.40], ["TopMetal1", 369.18, 113.40], ["TopMetal1", 444.78, 113.40], ["TopMetal1", 520.38, 113.40], ["TopMetal1", 595.98, 113.40], ["TopMetal1", 671.58, 113.40], ["TopMetal1", 747.18, 113.40], ["TopMetal1", 822.78, 113.40], ["TopMetal1", 898.38, 113.40], ["TopMetal1", 973.98, 113.40], ["TopMetal1", 1049.58, 113.40], ["TopMetal1", 1125.18, 113.40], ["TopMetal1", 1200.78, 113.40], ["TopMetal1", 1276.38, 113.40], ["TopMetal1", 1351.98, 113.40], ["TopMetal1", 1427.58, 113.40], ["TopMetal1", 1503.18, 113.40], ["TopMetal1", 1578.78, 113.40], ["TopMetal1", 1654.38, 113.40], ["TopMetal1", 1729.98, 113.40], ["TopMetal1", 1805.58, 113.40], ["TopMetal1", 1881.18, 113.40], ["TopMetal1", 1956.78, 113.40], ["TopMetal1", 2032.38, 113.40], ["TopMetal1", 2107.98, 113.40], ["TopMetal1", 2183.58, 113.40], ["TopMetal1", 2259.18, 113.40], ["TopMetal1", 66.78, 264.60], ["TopMetal1", 142.38, 264.60], ["TopMetal1", 217.98, 264.60], ["TopMetal1", 293.58, 264.60], ["TopMetal1", 369.18, 264.60], ["TopMetal1", 444.78, 264.60], ["TopMetal1", 520.38, 264.60], ["TopMetal1", 595.98, 264.60], ["TopMetal1", 671.58, 264.60], ["TopMetal1", 747.18, 264.60], ["TopMetal1", 822.78, 264.60], ["TopMetal1", 898.38, 264.60], ["TopMetal1", 973.98, 264.60], ["TopMetal1", 1049.58, 264.60], ["TopMetal1", 1125.18, 264.60], ["TopMetal1", 1200.78, 264.60], ["TopMetal1", 1276.38, 264.60], ["TopMetal1", 1351.98, 264.60], ["TopMetal1", 1427.58, 264.60], ["TopMetal1", 1503.18, 264.60], ["TopMetal1", 1578.78, 264.60], ["TopMetal1", 1654.38, 264.60], ["TopMetal1", 1729.98, 264.60], ["TopMetal1", 1805.58, 264.60], ["TopMetal1", 1881.18, 264.60], ["TopMetal1", 1956.78, 264.60], ["TopMetal1", 2032.38, 264.60], ["TopMetal1", 2107.98, 264.60], ["TopMetal1", 2183.58, 264.60], ["TopMetal1", 2259.18, 264.60], ["TopMetal1", 66.78, 415.80], ["TopMetal1", 142.38, 415.80], ["TopMetal1", 217.98, 415.80], ["TopMetal1", 293.58, 415.80], ["TopMetal1", 369.18, 415.80], ["TopMetal1", 444.78, 415.80], ["TopMetal1", 520.38, 415.80], ["TopMetal1", 595.98, 415.80], ["TopMetal1", 671.58, 415.80], ["TopMetal1", 747.18, 415.80], ["TopMetal1", 822.78, 415.80], ["TopMetal1", 898.38, 415.80], ["TopMetal1", 973.98, 415.80], ["TopMetal1", 1049.58, 415.80], ["TopMetal1", 1125.18, 415.80], ["TopMetal1", 1200.78, 415.80], ["TopMetal1", 1276.38, 415.80], ["TopMetal1", 1351.98, 415.80], ["TopMetal1", 1427.58, 415.80], ["TopMetal1", 1503.18, 415.80], ["TopMetal1", 1578.78, 415.80], ["TopMetal1", 1654.38, 415.80], ["TopMetal1", 1729.98, 415.80], ["TopMetal1", 1805.58, 415.80], ["TopMetal1", 1881.18, 415.80], ["TopMetal1", 1956.78, 415.80], ["TopMetal1", 2032.38, 415.80], ["TopMetal1", 2107.98, 415.80], ["TopMetal1", 2183.58, 415.80], ["TopMetal1", 2259.18, 415.80], ["TopMetal1", 66.78, 567.00], ["TopMetal1", 142.38, 567.00], ["TopMetal1", 217.98, 567.00], ["TopMetal1", 293.58, 567.00], ["TopMetal1", 369.18, 567.00], ["TopMetal1", 444.78, 567.00], ["TopMetal1", 520.38, 567.00], ["TopMetal1", 595.98, 567.00], ["TopMetal1", 671.58, 567.00], ["TopMetal1", 747.18, 567.00], ["TopMetal1", 822.78, 567.00], ["TopMetal1", 898.38, 567.00], ["TopMetal1", 973.98, 567.00], ["TopMetal1", 1049.58, 567.00], ["TopMetal1", 1125.18, 567.00], ["TopMetal1", 1200.78, 567.00], ["TopMetal1", 1276.38, 567.00], ["TopMetal1", 1351.98, 567.00], ["TopMetal1", 1427.58, 567.00], ["TopMetal1", 1503.18, 567.00], ["TopMetal1", 1578.78, 567.00], ["TopMetal1", 1654.38, 567.00], ["TopMetal1", 1729.98, 567.00], ["TopMetal1", 1805.58, 567.00], ["TopMetal1", 1881.18, 567.00], ["TopMetal1", 1956.78, 567.00], ["TopMetal1", 2032.38, 567.00], ["TopMetal1", 2107.98, 567.00], ["TopMetal1", 2183.58, 567.00], ["TopMetal1", 2259.18, 567.00], ["TopMetal1", 66.78, 718.20], ["TopMetal1", 142.38, 718.20], ["TopMetal1", 217.98, 718.20], ["TopMetal1", 293.58, 718.20], ["TopMetal1", 369.18, 718.20], ["TopMetal1", 444.78, 718.20], ["TopMetal1", 520.38, 718.20], ["TopMetal1", 595.98, 718.20], ["TopMetal1", 671.58, 718.20], ["TopMetal1", 747.18, 718.20], ["TopMetal1", 822.78, 718.20], ["TopMetal1", 898.38, 718.20], ["TopMetal1", 973.98, 718.20], ["TopMetal1", 1049.58, 718.20], ["TopMetal1", 1125.18, 718.20], ["TopMetal1", 1200.78, 718.20], ["TopMetal1", 1276.38, 718.20], ["TopMetal1", 1351.98, 718.20], ["TopMetal1", 1427.58, 718.20], ["TopMetal1", 1503.18, 718.20], ["TopMetal1", 1578.78, 718.20], ["TopMetal1", 1654.38, 718.20], ["TopMetal1", 1729.98, 718.20], ["TopMetal1", 1805.58, 718.20], ["TopMetal1", 1881.18, 718.20], ["TopMetal1", 1956.78, 718.20], ["TopMetal1", 2032.38, 718.20], ["TopMetal1", 2107.98, 718.20], ["TopMetal1", 2183.58, 718.20], ["TopMetal1", 2259.18, 718.20], ["TopMetal1", 66.78, 869.40], ["TopMetal1", 142.38, 869.40], ["TopMetal1", 217.98, 869.40], ["TopMetal1", 293.58, 869.40], ["TopMetal1", 369.18, 869.40], ["TopMetal1", 444.78, 869.40], ["TopMetal1", 520.38, 869.40], ["TopMetal1", 595.98, 869.40], ["TopMetal1", 671.58, 869.40], ["TopMetal1", 747.18, 869.40], ["TopMetal1", 822.78, 869.40], ["TopMetal1", 898.38, 869.40], ["TopMetal1", 973.98, 869.40], ["TopMetal1", 1049.58, 869.40], ["TopMetal1", 1125.18, 869.40], ["TopMetal1", 1200.78, 869.40], ["TopMetal1", 1276.38, 869.40], ["TopMetal1", 1351.98, 869.40], ["TopMetal1", 1427.58, 869.40], ["TopMetal1", 1503.18, 869.40], ["TopMetal1", 1578.78, 869.40], ["TopMetal1", 1654.38, 869.40], ["TopMetal1", 1729.98, 869.40], ["TopMetal1", 1805.58, 869.40], ["TopMetal1", 1881.18, 869.40], ["TopMetal1", 1956.78, 869.40], ["TopMetal1", 2032.38, 869.40], ["TopMetal1", 2107.98, 869.40], ["TopMetal1", 2183.58, 869.40], ["TopMetal1", 2259.18, 869.40], ["TopMetal1", 66.78, 1020.60], ["TopMetal1", 142.38, 1020.60], ["TopMetal1", 217.98, 1020.60], ["TopMetal1", 293.58, 1020.60], ["TopMetal1", 369.18, 1020.60], ["TopMetal1", 444.78, 1020.60], ["TopMetal1", 520.38, 1020.60], ["TopMetal1", 595.98, 1020.60], ["TopMetal1", 671.58, 1020.60], ["TopMetal1", 747.18, 1020.60], ["TopMetal1", 774.38, 1020.60], ["TopMetal1", 822.78, 1020.60], ["TopMetal1", 898.38, 1020.60], ["TopMetal1", 973.98, 1020.60], ["TopMetal1", 1049.58, 1020.60], ["TopMetal1", 1125.18, 1020.60], ["TopMetal1", 1200.78, 1020.60], ["TopMetal1", 1276.38, 1020.60], ["TopMetal1", 1351.98, 1020.60], ["TopMetal1", 1427.58, 1020.60], ["TopMetal1", 1503.18, 1020.60], ["TopMetal1", 1578.78, 1020.60], ["TopMetal1", 1654.38, 1020.60], ["TopMetal1", 1729.98, 1020.60], ["TopMetal1", 1805.58, 1020.60], ["TopMetal1", 1881.18, 1020.60], ["TopMetal1", 1956.78, 1020.60], ["TopMetal1", 2032.38, 1020.60], ["TopMetal1", 2107.98, 1020.60], ["TopMetal1", 2183.58, 1020.60], ["TopMetal1", 2259.18, 1020.60]]
+sources.VSS = [["TopMetal1", 66.78, 113.40], ["TopMetal1", 142.38, 113.40], ["TopMetal1", 217.98, 113.40], ["TopMetal1", 293.58, 113.40], ["TopMetal1", 369.18, 113.40], ["TopMetal1", 444.78, 113.40], ["TopMetal1", 520.38, 113.40], ["TopMetal1", 595.98, 113.40], ["TopMetal1", 671.58, 113.40], ["TopMetal1", 747.18, 113.40], ["TopMetal1", 822.78, 113.40], ["TopMetal1", 898.38, 113.40], ["TopMetal1", 973.98, 113.40], ["TopMetal1", 1049.58, 113.40], ["TopMetal1", 1125.18, 113.40], ["TopMetal1", 1200.78, 113.40], ["TopMetal1", 1276.38, 113.40], ["TopMetal1", 1351.98, 113.40], ["TopMetal1", 1427.58, 113.40], ["TopMetal1", 1503.18, 113.40], ["TopMetal1", 1578.78, 113.40], ["TopMetal1", 1654.38, 113.40], ["TopMetal1", 1729.98, 113.40], ["TopMetal1", 1805.58, 113.40], ["TopMetal1", 1881.18, 113.40], ["TopMetal1", 1956.78, 113.40], ["TopMetal1", 2032.38, 113.40], ["TopMetal1", 2107.98, 113.40], ["TopMetal1", 2183.58, 113.40], ["TopMetal1", 66.78, 264.60], ["TopMetal1", 142.38, 264.60], ["TopMetal1", 217.98, 264.60], ["TopMetal1", 293.58, 264.60], ["TopMetal1", 369.18, 264.60], ["TopMetal1", 444.78, 264.60], ["TopMetal1", 520.38, 264.60], ["TopMetal1", 595.98, 264.60], ["TopMetal1", 671.58, 264.60], ["TopMetal1", 747.18, 264.60], ["TopMetal1", 822.78, 264.60], ["TopMetal1", 898.38, 264.60], ["TopMetal1", 973.98, 264.60], ["TopMetal1", 1049.58, 264.60], ["TopMetal1", 1125.18, 264.60], ["TopMetal1", 1200.78, 264.60], ["TopMetal1", 1276.38, 264.60], ["TopMetal1", 1351.98, 264.60], ["TopMetal1", 1427.58, 264.60], ["TopMetal1", 1503.18, 264.60], ["TopMetal1", 1578.78, 264.60], ["TopMetal1", 1654.38, 264.60], ["TopMetal1", 1729.98, 264.60], ["TopMetal1", 1805.58, 264.60], ["TopMetal1", 1881.18, 264.60], ["TopMetal1", 1956.78, 264.60], ["TopMetal1", 2032.38, 264.60], ["TopMetal1", 2107.98, 264.60], ["TopMetal1", 2183.58, 264.60], ["TopMetal1", 66.78, 415.80], ["TopMetal1", 142.38, 415.80], ["TopMetal1", 217.98, 415.80], ["TopMetal1", 293.58, 415.80], ["TopMetal1", 369.18, 415.80], ["TopMetal1", 444.78, 415.80], ["TopMetal1", 520.38, 415.80], ["TopMetal1", 595.98, 415.80], ["TopMetal1", 671.58, 415.80], ["TopMetal1", 747.18, 415.80], ["TopMetal1", 822.78, 415.80], ["TopMetal1", 898.38, 415.80], ["TopMetal1", 973.98, 415.80], ["TopMetal1", 1049.58, 415.80], ["TopMetal1", 1125.18, 415.80], ["TopMetal1", 1200.78, 415.80], ["TopMetal1", 1276.38, 415.80], ["TopMetal1", 1351.98, 415.80], ["TopMetal1", 1427.58, 415.80], ["TopMetal1", 1503.18, 415.80], ["TopMetal1", 1578.78, 415.80], ["TopMetal1", 1654.38, 415.80], ["TopMetal1", 1729.98, 415.80], ["TopMetal1", 1805.58, 415.80], ["TopMetal1", 1881.18, 415.80], ["TopMetal1", 1956.78, 415.80], ["TopMetal1", 2032.38, 415.80], ["TopMetal1", 2107.98, 415.80], ["TopMetal1", 2183.58, 415.80], ["TopMetal1", 66.78, 567.00], ["TopMetal1", 142.38, 567.00], ["TopMetal1", 217.98, 567.00], ["TopMetal1", 293.58, 567.00], ["TopMetal1", 369.18, 567.00], ["TopMetal1", 444.78, 567.00], ["TopMetal1", 520.38, 567.00], ["TopMetal1", 595.98, 567.00], ["TopMetal1", 671.58, 567.00], ["TopMetal1", 747.18, 567.00], ["TopMetal1", 822.78, 567.00], ["TopMetal1", 898.38, 567.00], ["TopMetal1", 973.98, 567.00], ["TopMetal1", 1049.58, 567.00], ["TopMetal1", 1125.18, 567.00], ["TopMetal1", 1200.78, 567.00], ["TopMetal1", 1276.38, 567.00], ["TopMetal1", 1351.98, 567.00], ["TopMetal1", 1427.58, 567.00], ["TopMetal1", 1503.18, 567.00], ["TopMetal1", 1578.78, 567.00], ["TopMetal1", 1654.38, 567.00], ["TopMetal1", 1729.98, 567.00], ["TopMetal1", 1805.58, 567.00], ["TopMetal1", 1881.18, 567.00], ["TopMetal1", 1956.78, 567.00], ["TopMetal1", 2032.38, 567.00], ["TopMetal1", 2107.98, 567.00], ["TopMetal1", 2183.58, 567.00], ["TopMetal1", 66.78, 718.20], ["TopMetal1", 142.38, 718.20], ["TopMetal1", 217.98, 718.20], ["TopMetal1", 293.58, 718.20], ["TopMetal1", 369.18, 718.20], ["TopMetal1", 444.78, 718.20], ["TopMetal1", 520.38, 718.20], ["TopMetal1", 595.98, 718.20], ["TopMetal1", 671.58, 718.20], ["TopMetal1", 747.18, 718.20], ["TopMetal1", 822.78, 718.20], ["TopMetal1", 898.38, 718.20], ["TopMetal1", 973.98, 718.20], ["TopMetal1", 1049.58, 718.20], ["TopMetal1", 1125.18, 718.20], ["TopMetal1", 1200.78, 718.20], ["TopMetal1", 1276.38, 718.20], ["TopMetal1", 1351.98, 718.20], ["TopMetal1", 1427.58, 718.20], ["TopMetal1", 1503.18, 718.20], ["TopMetal1", 1578.78, 718.20], ["TopMetal1", 1654.38, 718.20], ["TopMetal1", 1729.98, 718.20], ["TopMetal1", 1805.58, 718.20], ["TopMetal1", 1881.18, 718.20], ["TopMetal1", 1956.78, 718.20], ["TopMetal1", 2032.38, 718.20], ["TopMetal1", 2107.98, 718.20], ["TopMetal1", 2183.58, 718.20], ["TopMetal1", 66.78, 869.40], ["TopMetal1", 142.38, 869.40], ["TopMetal1", 217.98, 869.40], ["TopMetal1", 293.58, 869.40], ["TopMetal1", 369.18, 869.40], ["TopMetal1", 444.78, 869.40], ["TopMetal1", 520.38, 869.40], ["TopMetal1", 595.98, 869.40], ["TopMetal1", 671.58, 869.40], ["TopMetal1", 747.18, 869.40], ["TopMetal1", 822.78, 869.40], ["TopMetal1", 898.38, 869.40], ["TopMetal1", 973.98, 869.40], ["TopMetal1", 1049.58, 869.40], ["TopMetal1", 1125.18, 869.40], ["TopMetal1", 1200.78, 869.40], ["TopMetal1", 1276.38, 869.40], ["TopMetal1", 1351.98, 869.40], ["TopMetal1", 1427.58, 869.40], ["TopMetal1", 1503.18, 869.40], ["TopMetal1", 1578.78, 869.40], ["TopMetal1", 1654.38, 869.40], ["TopMetal1", 1729.98, 869.40], ["TopMetal1", 1805.58, 869.40], ["TopMetal1", 1881.18, 869.40], ["TopMetal1", 1956.78, 869.40], ["TopMetal1", 2032.38, 869.40], ["TopMetal1", 2107.98, 869.40], ["TopMetal1", 2183.58, 869.40], ["TopMetal1", 66.78, 1020.60], ["TopMetal1", 142.38, 1020.60], ["TopMetal1", 217.98, 1020.60], ["TopMetal1", 293.58, 1020.60], ["TopMetal1", 369.18, 1020.60], ["TopMetal1", 444.78, 1020.60], ["TopMetal1", 520.38, 1020.60], ["TopMetal1", 595.98, 1020.60], ["TopMetal1", 671.58, 1020.60], ["TopMetal1", 747.18, 1020.60], ["TopMetal1", 774.38, 1020.60], ["TopMetal1", 822.78, 1020.60], ["TopMetal1", 898.38, 1020.60], ["TopMetal1", 973.98, 1020.60], ["TopMetal1", 1049.58, 1020.60], ["TopMetal1", 1125.18, 1020.60], ["TopMetal1", 1200.78, 1020.60], ["TopMetal1", 1276.38, 1020.60], ["TopMetal1", 1351.98, 1020.60], ["TopMetal1", 1427.58, 1020.60], ["TopMetal1", 1503.18, 1020.60], ["TopMetal1", 1578.78, 1020.60], ["TopMetal1", 1654.38, 1020.60], ["TopMetal1", 1729.98, 1020.60], ["TopMetal1", 1805.58, 1020.60], ["TopMetal1", 1881.18, 1020.60], ["TopMetal1", 1956.78, 1020.60], ["TopMetal1", 2032.38, 1020.60], ["TopMetal1", 2107.98, 1020.60], ["TopMetal1", 2183.58, 1020.60]]
 # power sources end
 
 # Power on the workload run at typical. The clock network's 15 mW target
