@@ -580,3 +580,43 @@ faults.
      - --
      - --
      - ``r54_candidate.rst``
+   * - 57
+     - ``7b95e12``, 3 planes
+     - detailed routing, stopped: ``make signoff`` of a clean clone; the first reset and status mends on release 1.2's flow; the builder's product path short from the tree stage on
+     - -0.833 (global route)
+     - -2.2
+     - +0.053 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,117,676
+     - ``r57_reset_mends.rst``
+   * - 58
+     - ``7b95e12``, 3 planes
+     - global route, probes on run 57's tree and placement: four repair variants and timing-driven placement; not in the flow but the last
+     - +0.035 (global route, timing-driven placement)
+     - 0.0
+     - +0.050 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,096,017
+     - ``r57_reset_mends.rst``
+   * - 59
+     - ``4b42caa``, 3 planes
+     - global route, stopped: ``make signoff`` of a clean clone with the second reset synchronizer and timing-driven placement; the surface enable check failed on its own first event
+     - +0.330 (tree repair)
+     - 0.0
+     - +0.048 (tree repair, fast)
+     - --
+     - --
+     - 1,080,355 (tree repair)
+     - ``r57_reset_mends.rst``
+   * - 60
+     - ``2e7ada9``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``55de4df``, fast-forwarded to ``dcedcf5`` before sign-off's run; SIGNOFF PASS; clock power target missed and listed
+     - +0.386 (sign-off)
+     - 0.0
+     - +0.089 (sign-off, fast)
+     - 0 (global route)
+     - 0
+     - 1,112,492
+     - ``r57_reset_mends.rst``
