@@ -118,6 +118,13 @@ A range such as ``g_lane[0:5]`` stands for every index in it.
      - ``u_stage1 u_stage2``
      - ``sg13g2_dfrbpq_1``
      - reset flop with Q only
+   * - ``u_reset_span``
+     - pixel reset span shown to the ring side, from the pin until the builder and mailbox reset ends
+     - ``u_stage1 u_stage2``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - ``u_stage1 u_stage2``
+     - ``sg13g2_dfrbpq_1``
+     - reset flop with Q only
    * - ``u_config_cdc.u_commit_request_sync``
      - commit request synchronizer
      - ``u_stage1 u_stage2``

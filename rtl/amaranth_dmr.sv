@@ -46,6 +46,8 @@ module amaranth_dmr (
   logic        rst_n;
   logic        store_released_n;
   logic        store_rst_n;
+  logic        reset_span_released_n;
+  logic        reset_span_n;
   logic        ring_rst_n;
 
   // input stage
@@ -167,6 +169,18 @@ module amaranth_dmr (
   );
 
   assign store_rst_n = test_mode ? rst_pix_n : store_released_n;
+
+  // Span the pixel reset for the ring side from the pin until the store reset
+  // ends. The commit and mailbox acknowledges take the store reset, so one
+  // raised before the pin falls can stay high for two edges after it.
+  dmr_sync u_reset_span (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (reset_span_released_n)
+  );
+
+  assign reset_span_n = test_mode ? rst_pix_n : reset_span_released_n;
 
   // pixel path
   dmr_input_stage u_input (
@@ -351,7 +365,7 @@ module amaranth_dmr (
     .status_clear      (status_clear),
     .clk_ring          (clk_ring),
     .rst_ring_n        (ring_rst_n),
-    .rst_pix_pin_n     (rst_pix_n),
+    .pixel_reset_span_n (reset_span_n),
     .pixel_reset       (pixel_reset),
     .commit_pending    (commit_pending),
     .commit_ack        (commit_ack),

@@ -35,7 +35,7 @@ module dmr_config_cdc #(
   // ring domain
   input  logic        clk_ring,
   input  logic        rst_ring_n,
-  input  logic        rst_pix_pin_n,
+  input  logic        pixel_reset_span_n,
   output logic        pixel_reset,
 
   // configuration registers of the ring slice
@@ -80,7 +80,7 @@ module dmr_config_cdc #(
   logic           mailbox_request;
   logic           commit_ack_seen;
   logic           mailbox_ack_seen;
-  logic           mailbox_void;
+  logic           ack_void;
   logic           pixel_running;
 
   // pixel side of the handshakes
@@ -110,11 +110,11 @@ module dmr_config_cdc #(
   logic           shadow_clk;
 
   // show the pixel reset in status
-  // Reset this synchronizer from the raw pin so that a pixel reset shorter
-  // than a ring cycle still sets config_lost.
+  // The span is cleared from the pin, so a pixel reset shorter than a ring
+  // cycle still sets config_lost, and it ends only after the store reset.
   dmr_sync u_pixel_reset_sync (
     .clk   (clk_ring),
-    .rst_n (rst_pix_pin_n),
+    .rst_n (pixel_reset_span_n),
     .d     (1'b1),
     .q     (pixel_running)
   );
@@ -135,19 +135,33 @@ module dmr_config_cdc #(
     .q     (mailbox_ack_seen)
   );
 
+  // Void both acknowledges while the ring side sees the pixel reset, and keep
+  // the requests up, so that a command cut by the reset is served again. An
+  // acknowledge raised before the reset is cleared by the store reset before
+  // the span ends. The void is registered because the pin can raise
+  // pixel_reset at any time, and the flags, the requests and MB_RDATA must
+  // not split on it.
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      ack_void <= 1'b0;
+    end else begin
+      ack_void <= pixel_reset;
+    end
+  end
+
   // raise a request only once the previous acknowledge has dropped
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       commit_request <= 1'b0;
       mailbox_request <= 1'b0;
     end else begin
-      if (commit_ack_seen) begin
+      if (commit_ack_seen && !ack_void) begin
         commit_request <= 1'b0;
-      end else if (commit_pending) begin
+      end else if (commit_pending && !commit_ack_seen) begin
         commit_request <= 1'b1;
       end
 
-      if (mailbox_ack_seen && !mailbox_void) begin
+      if (mailbox_ack_seen && !ack_void) begin
         mailbox_request <= 1'b0;
       end else if (mailbox_busy && !mailbox_ack_seen) begin
         mailbox_request <= 1'b1;
@@ -155,23 +169,8 @@ module dmr_config_cdc #(
     end
   end
 
-  // Void an acknowledge that a pixel reset may have overtaken, and keep the
-  // request up so that the command is served again after the reset. The void
-  // ends once the old acknowledge has left the synchronizer. The pixel reset
-  // is registered here alone, since its synchronizer is cleared from the pin
-  // and can fall at any time.
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
-    if (!rst_ring_n) begin
-      mailbox_void <= 1'b0;
-    end else if (pixel_reset) begin
-      mailbox_void <= 1'b1;
-    end else if (!mailbox_ack_seen) begin
-      mailbox_void <= 1'b0;
-    end
-  end
-
-  assign commit_ack = commit_request && commit_ack_seen;
-  assign mailbox_ack = mailbox_request && mailbox_ack_seen && !mailbox_void;
+  assign commit_ack = commit_request && commit_ack_seen && !ack_void;
+  assign mailbox_ack = mailbox_request && mailbox_ack_seen && !ack_void;
   assign mailbox_rdata = mailbox_result;
 
   dmr_sync u_commit_request_sync (
