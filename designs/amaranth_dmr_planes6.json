@@ -43,7 +43,8 @@
     "plusargs": [
       "+test=workload",
       "+test=mailbox_pixel_reset",
-      "+test=status_race"
+      "+test=status_race",
+      "+test=commit_pixel_reset"
     ]
   },
   "spec": "doc/spec.rst",

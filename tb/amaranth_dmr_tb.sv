@@ -102,6 +102,7 @@ module amaranth_dmr_tb;
   longint watchdog_edges;
   int error_count;
   bit keep_going;
+  string case_label;
 
   event pixel_tick;
   event ring_tick;
@@ -114,6 +115,8 @@ module amaranth_dmr_tb;
   longint ring_edge;
 
   function automatic void fail(string message);
+    if (case_label != "")
+      message = {message, " in ", case_label};
     $display("BENCH FAIL %s (pixel edge %0d, ring edge %0d, %0.1f ns)", message, pix_edge, ring_edge, $realtime);
     error_count++;
     if (!keep_going || error_count >= 20)
@@ -719,8 +722,12 @@ module amaranth_dmr_tb;
       return;
     end
 
-    // the model must know the staged configuration and the surfaces
-    if (commit_outstanding || staging_unknown || staging_ambiguous)
+    // The model must know the staged configuration and the surfaces. A commit
+    // that met a pixel reset is seen again at the first served edge at the
+    // earliest, and no copy is made during the frame-start sequence, so a
+    // strobe taken at that edge starts a frame on reset values.
+    if ((commit_outstanding && !(commit_crossed_reset && edge_number == pix_served_edge)) || staging_unknown ||
+        staging_ambiguous)
       fail("bench: strobe taken while the staged configuration is unresolved");
 
     hold_before = dmr_model::build_count;
@@ -1271,6 +1278,43 @@ module amaranth_dmr_tb;
     rst_pix_n = 1;
     pixel_pin_time = $realtime;
     @(pixel_tick);
+  endtask
+
+  // moment moved at least 0.25 ns away from every edge of either clock
+  function automatic real clear_of_clock_edges(real moment);
+    real half;
+    real ring_phase;
+    real pixel_phase;
+    half = pix_period / 2.0;
+    for (int i = 0; i < 8; i++) begin
+      pixel_phase = moment - $floor(moment / half) * half;
+      ring_phase = moment - 0.37 * ring_period;
+      ring_phase = ring_phase - $floor(ring_phase / (ring_period / 2.0)) * (ring_period / 2.0);
+      if (pixel_phase >= 0.25 && pixel_phase <= half - 0.25 && ring_phase >= 0.25 && ring_phase <= ring_period / 2.0 - 0.25)
+        break;
+      moment += 0.5;
+    end
+    return moment;
+  endfunction
+
+  // rst_pix_n low from fall to rise, both clear of clock edges and possibly
+  // inside one pixel cycle
+  task automatic pixel_reset_pulse(real fall, real rise);
+    fall = clear_of_clock_edges(fall);
+    rise = clear_of_clock_edges(rise);
+    if (fall < $realtime || rise <= fall)
+      fail($sformatf("bench: pixel reset pulse from %0.3f to %0.3f ns planned after its time", fall, rise));
+    #(fall - $realtime);
+    rst_pix_n = 0;
+    pix_in_reset = 1;
+    enter_pixel_reset();
+    #(rise - $realtime);
+    rst_pix_n = 1;
+    pix_in_reset = 0;
+    pixel_pin_time = $realtime;
+
+    // The pin may rise on either side of a falling edge, so count the served edge from the pin.
+    pix_served_edge = pixel_edge_after(rise) + 2;
   endtask
 
   task automatic ring_reset_assert();
@@ -2311,6 +2355,110 @@ module amaranth_dmr_tb;
     frame(3000, 8, PATTERN_RAMP, 540, 0);
   endtask
 
+  // One commit with a pixel reset pulse of width ns, starting offset ns after
+  // the ring edge that samples nibble 11 of the COMMIT write. Reading STATUS
+  // until the commit settles tells the bench whether the copy survived, and
+  // the frame after it is checked against that answer.
+  task automatic commit_reset_case(int number, config_t setting, real offset, real width, bit strobe,
+                                   output bit lost);
+    logic [31:0] returned;
+    logic [31:0] value;
+    logic [3:0] status;
+    real sample_time;
+    real fall;
+    real rise;
+    longint start;
+    string strobe_text;
+
+    strobe_text = "no strobe";
+    if (strobe)
+      strobe_text = "strobe at the first served edge";
+    write_config(setting);
+
+    // nibble 11 of a packet queued now is sampled at the rising ring edge 12.5 cycles later
+    @(ring_tick);
+    sample_time = $realtime + 12.5 * ring_period;
+    fall = clear_of_clock_edges(sample_time + offset);
+    rise = clear_of_clock_edges(fall + width);
+    case_label = $sformatf("case %0d: pulse %0.1f ns, pin low %0.1f ns after the COMMIT sample edge, %s", number,
+                           rise - fall, fall - sample_time, strobe_text);
+    note(case_label);
+    ring_send(4'h8, 4'h0, ADDRESS_COMMIT, 32'h1);
+    pixel_reset_pulse(fall, rise);
+    if (strobe)
+      schedule_strobe(pix_served_edge, 0, 0, 0, PATTERN_RAMP);
+    ring_receive(returned, status);
+    if (status !== 4'h1)
+      fail($sformatf("COMMIT write returned status 0x%h", status));
+    if (effect_time - 0.5 * ring_period != sample_time)
+      fail("bench: COMMIT write not sampled at the planned ring edge");
+    apply_write(ADDRESS_COMMIT, 32'h1, status[1]);
+    if (!commit_crossed_reset)
+      fail("bench: commit not marked as crossing the pixel reset");
+
+    // poll STATUS as a host would
+    start = pix_edge;
+    do begin
+      reg_read(ADDRESS_STATUS, value);
+      if (pix_edge - start > 20000) begin
+        fail("commit never settled after the pixel reset pulse");
+        break;
+      end
+    end while (commit_outstanding || config_lost_unknown);
+    lost = value[4];
+    case_label = $sformatf("%s, STATUS 0x%h", case_label, value);
+
+    // frame on whatever STATUS promised
+    next_strobe = pix_edge + 20;
+    if (strobe && next_strobe < dmr_model::last_strobe_edge + 1100)
+      next_strobe = dmr_model::last_strobe_edge + 1100;
+    frame(3000, 1, PATTERN_RANDOM, 40, 0);
+    if (dmr_model::shadow.demura == lost)
+      fail("bench: frame not on the configuration that STATUS reported");
+    wait_frame_done();
+    case_label = "";
+
+    // back to reset values
+    configure(dmr_model::reset_config());
+  endtask
+
+  // Pixel reset pulses from well under a cycle to two cycles, swept across
+  // the commit acknowledge and its sampling by the ring side, with and
+  // without a strobe at the first served edge.
+  task automatic test_commit_pixel_reset();
+    config_t setting;
+    real widths [4];
+    int number;
+    int lost_count;
+    bit lost;
+
+    // demura on, droop off: CONTROL 0x00000AA1
+    setting = make_config(1, 0, 10, 10);
+    widths = '{5.0, pix_period, 1.5 * pix_period, 2.0 * pix_period};
+    grid_mode = GRID_AHEAD;
+    number = 0;
+    lost_count = 0;
+
+    note("commit with a pixel reset pulse around its acknowledge");
+    for (int offset = 50; offset <= 176; offset += 6)
+      for (int w = 0; w < 4; w++)
+        for (int strobe = 0; strobe < 2; strobe++) begin
+          commit_reset_case(number, setting, real'(offset), widths[w], strobe[0], lost);
+          number++;
+          if (lost)
+            lost_count++;
+        end
+    note($sformatf("%0d commits met a pixel reset: %0d applied after it, %0d reported lost in config_lost", number,
+                   number - lost_count, lost_count));
+
+    note("frame after the sweep");
+    configure(setting);
+    next_strobe = pix_edge + 100;
+    if (next_strobe < dmr_model::last_strobe_edge + 1100)
+      next_strobe = dmr_model::last_strobe_edge + 1100;
+    frame(3000, 8, PATTERN_MIXED, 540, 0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run control
   // ---------------------------------------------------------------------------
@@ -2377,6 +2525,11 @@ module amaranth_dmr_tb;
         bring_up();
         test_status_race();
       end
+      "commit_pixel_reset": begin
+        watchdog_edges = 600000;
+        bring_up();
+        test_commit_pixel_reset();
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
   endtask
@@ -2435,6 +2588,7 @@ module amaranth_dmr_tb;
     pix_edge = 0;
     ring_edge = 0;
     error_count = 0;
+    case_label = "";
     watchdog_edges = 400000;
     pix_in_reset = 0;
     pix_served_edge = 64'h7FFF_FFFF_FFFF_FFFF;
