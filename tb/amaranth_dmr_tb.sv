@@ -2486,9 +2486,10 @@ module amaranth_dmr_tb;
         test_strobes();
       end
       "pixel_reset": begin
-        watchdog_edges = 600000;
+        watchdog_edges = 800000;
         bring_up();
         test_pixel_reset();
+        test_commit_pixel_reset();
       end
       "ring_reset": begin
         watchdog_edges = 400000;
