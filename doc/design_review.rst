@@ -304,7 +304,8 @@ and the mends were then reviewed in the same way against the
 specification's Mailbox and Resets sections. The review worked the RTL by
 hand and ran the configuration crossing alone, with behavioural stubs for
 its neighbours, over 16,230 reset timings at both pixel clock periods. That
-simulation is not kept in the repository.
+simulation is not kept in the repository. M8 is a fault of those mends,
+in the reset of the configuration crossing, and was mended in turn.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +323,9 @@ simulation is not kept in the repository.
        completes and ``MB_RDATA`` reads 0.
      - high
      - The result and the command copy have no reset. The ring side voids
-       every acknowledge from the pixel reset until its synchronizer reads
-       low, and keeps its request, so the command is served again.
+       every acknowledge while it sees the pixel reset, which lasts until
+       the later reset ends (M8), and keeps its request, so the command is
+       served again.
      - bench ``test=mailbox_pixel_reset``
    * - M2
      - A sticky status bit set at the edge where a status read captures
@@ -347,8 +349,8 @@ simulation is not kept in the repository.
        over paths of different delay, so a write can start with a mixed
        address.
      - medium
-     - The builder and the pixel side of the mailbox take the reset
-       through a second synchronizer, so it reaches them just after a
+     - The builder and the pixel side of the configuration crossing take
+       the reset through a second synchronizer, so it reaches them just after a
        clock edge and their inputs settle within the cycle.
      - Timing of the reset paths at sign-off, and ``make sram-enable``
    * - M5
@@ -374,7 +376,25 @@ simulation is not kept in the repository.
        to see the reset end (one ring cycle). A pixel clock period under
        4.4 ns would deadlock the handshake.
      - low
-     - None needed at the specified clocks, with 37 ns to spare at
-       117.5 MHz. The specification states the margin.
-     - Specification, section Mailbox
+     - The void now lasts exactly as long as the ring side sees the pixel
+       reset, which ends only after the later reset (M8), and no longer
+       waits for the synchronizer to read low. No ratio of the clock
+       periods is assumed.
+     - Specification, section Resets. The bench runs only at the
+       specified clocks.
+   * - M8
+     - A pixel reset shorter than two pixel cycles, after the pixel side
+       has acknowledged a commit and before the ring side has seen it,
+       ends on the ring side before the later reset has cleared the
+       acknowledge. The ring side then takes the acknowledge and clears
+       ``commit_pending`` and ``config_lost``, but the reset has cleared
+       the staging copy, which is never made again, so the next frame
+       runs on reset values.
+     - high
+     - The ring side sees the pixel reset until the later reset ends,
+       through a synchronizer released with it, voids both acknowledges
+       while it sees the reset and keeps both requests up, so the commit
+       is served again after the reset.
+     - bench ``test=pixel_reset``, whose commit sweep also runs alone as
+       ``test=commit_pixel_reset``
 

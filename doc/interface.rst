@@ -422,4 +422,13 @@ loses the packet in flight and returns the ring registers to their reset
 values. Neither loses a commit or a mailbox command that the ring side still
 holds. A mailbox command whose acknowledge meets a pixel reset on its way to
 the ring side is served again after the reset, and ``MB_RDATA`` gets the
-word of that service.
+word of that service. A commit whose acknowledge meets a pixel reset on its
+way is served again after the reset as well. ``commit_pending`` and
+``config_lost`` then clear only once the copy made after the reset is
+acknowledged, and the committed settings take effect at the next frame start
+after that. A commit acknowledged before the ring side sees the reset
+completes, and the reset then sets ``config_lost``, so you commit again.
+``pixel_reset`` in STATUS reads 1 from the pin's fall until the second or
+third rising edge of ``clk_ring`` after the fourth rising edge of
+``clk_pix`` that follows the pin's rise, when the last of the pixel domain
+has left reset.

@@ -112,14 +112,14 @@ A range such as ``g_lane[0:5]`` stands for every index in it.
      - ``sg13g2_dfrbpq_1``
      - reset flop with Q only
    * - ``u_store_reset``
-     - builder and mailbox reset, two clock edges after the pixel reset
+     - builder and configuration crossing reset, two clock edges after the pixel reset
      - ``u_stage1 u_stage2``
      - ``sky130_fd_sc_hd__dfrtp_1``
      - ``u_stage1 u_stage2``
      - ``sg13g2_dfrbpq_1``
      - reset flop with Q only
    * - ``u_reset_span``
-     - pixel reset span shown to the ring side, from the pin until the builder and mailbox reset ends
+     - pixel reset span shown to the ring side, from the pin until the builder and crossing reset ends
      - ``u_stage1 u_stage2``
      - ``sky130_fd_sc_hd__dfrtp_1``
      - ``u_stage1 u_stage2``

@@ -376,9 +376,11 @@ frame start.
 
 The request is a level, not a toggle, so it survives a pixel reset. A
 commit written while the pixel domain is in reset, or cut off by a pixel
-reset before the acknowledge, is served once the pixel reset ends. The check
-three cycles after the copy makes a ring reset that lands during the copy
-discard the copy, because the ring registers may have changed under it.
+reset before the acknowledge, is served once the pixel reset ends. So is a
+commit whose acknowledge meets a pixel reset on its way to the ring side
+(section Resets). The check three cycles after the copy makes a ring reset
+that lands during the copy discard the copy, because the ring registers may
+have changed under it.
 
 Mailbox
 ~~~~~~~
@@ -397,16 +399,9 @@ status read clears the rate-mismatch bit.
 
 A pixel reset leaves the pixel side's copy of the command and its result
 register as they are, so the result stays steady until the ring side has
-taken it. An acknowledge can still be in the ring side's synchronizer when
-the pixel reset comes. The ring side therefore voids every acknowledge from
-the ring edge that first sees the pixel reset until that synchronizer reads
-low again, keeps its request up meanwhile, and takes the acknowledge of the
-service after the reset. The pixel reset's synchronizer is cleared from the
-pin and can fall at any time, so it reaches the acknowledge only through one
-register, and busy, request and ``MB_RDATA`` never split on it. The void
-relies on the pixel side taking at least nine pixel cycles after the reset
-pin rises to acknowledge again (77 ns at 117.5 MHz), while the ring side
-sees the reset end within one ring cycle (40 ns).
+taken it. A command whose acknowledge meets a pixel reset is served again
+after the reset (section Resets), and ``MB_RDATA`` gets the word of that
+service.
 
 A status read captures the pixel status and clears ``rate_mismatch`` and
 ``strobe_ignored`` at one pixel edge. An event at that edge sets its bit
@@ -427,8 +422,8 @@ Each reset asserts asynchronously and is released through a two-stage
 synchronizer of its own domain, so the logic leaves reset at the second
 rising edge after the pin rises. Inputs sampled from the third edge on are
 served. In ``test_mode`` the synchronizers are bypassed so that the tester
-controls reset. The ring domain also synchronizes ``rst_pix_n``, to show the
-pixel reset in status.
+controls reset. The ring domain also sees the pixel reset, to show it in
+status and to hold off the commit and mailbox acknowledges.
 
 A pixel reset alone:
 
@@ -453,10 +448,16 @@ host repeats every mailbox command that a ring reset may have cut.
 
 SRAM contents survive either reset. At power-up they are unknown, so the
 host loads every surface that the builder can reach before it enables droop.
-The builder and the pixel side of the mailbox take the pixel reset through
-a second two-stage synchronizer, so they enter and leave reset two pixel
-edges after the rest of the pixel domain, and always just after a clock
-edge. The surface store's enables are cleared by that reset at a clock
+The builder and the pixel side of the configuration crossing take the pixel
+reset through a second two-stage synchronizer (``u_store_reset``), so they
+enter and leave reset two pixel edges after the rest of the pixel domain,
+and always just after a clock edge. The crossing's part includes the commit
+and mailbox handshakes, the request synchronizers, the staging and shadow
+registers and the mailbox's service. The input stage, the frame timer, the
+lanes, the grid and the output stage take the first synchronizer's reset.
+The builder starts only at a frame start with droop on, and every frame
+start until a commit has been served after the reset has droop off, so the
+builder misses no start while it is still in reset. The surface store's enables are cleared by that reset at a clock
 edge, and its address and data registers, like the mailbox's copy of the
 command, have no reset. Every input of the surface store's pins therefore
 settles within the cycle in which the reset arrives, and a pixel reset never
@@ -467,6 +468,28 @@ at once. The lanes read a LUT only while the LUT-valid flag is set, which
 only a completed build sets, and the engine reads only grid rows written in
 the current frame. A mailbox LUT read while the flag is clear returns the
 table as the reset left it.
+
+An acknowledge that the pixel side raised just before a pixel reset stays
+high until the later reset clears it, up to two pixel edges after the pin
+falls, and can still be crossing to the ring side after that. The ring side
+therefore sees the pixel reset from the moment the pin falls until two ring
+edges after the later reset ends. Its synchronizer is cleared by a third
+two-stage synchronizer in the pixel domain (``u_reset_span``), which the
+first one clears and which releases at the same pixel edge as
+``u_store_reset``. From the ring edge after the one that first sees the
+pixel reset until the edge after the one that sees it end, the ring side
+ignores both acknowledges and keeps both requests up. An acknowledge raised
+before the reset has left the ring side's synchronizers by then, so the ring
+side takes only the acknowledge of a service made after the reset. A commit
+or mailbox command whose acknowledge meets a pixel reset is therefore served
+again. The commit makes a new staging copy, and commit-pending and
+configuration-lost clear only when that copy is acknowledged. An
+acknowledge that the ring side takes at the edge that first sees the reset,
+or before it, stands, and the reset then sets configuration-lost. This
+holds for any ratio of the two clock periods. The ring side loads the
+pixel reset into one register and masks the acknowledges with it, because
+the pin can raise the pixel reset at any time, and commit-pending, busy, the
+requests and ``MB_RDATA`` must not split on it.
 
 Modes
 ~~~~~

@@ -157,7 +157,7 @@ module amaranth_dmr (
     .rst_n     (ring_rst_n)
   );
 
-  // Reset the builder and the pixel side of the mailbox two edges later, so
+  // Reset the builder and the configuration crossing two edges later, so
   // that a pixel reset reaches the registers behind the SRAM pins only just
   // after a clock edge. Asserted from the pin, it could change their inputs
   // inside the setup window and let a write start with a mixed address.

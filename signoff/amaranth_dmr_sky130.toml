@@ -32,12 +32,12 @@ modes = ["func"]
 reason = "asynchronous reset pins, released through a two-stage synchronizer in each domain that they reset"
 
 # The ring side sees the pixel reset from the pin until the builder and
-# mailbox reset ends, through the synchronizer that shows it in status.
+# crossing reset ends, through the synchronizer that shows it in status.
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_span.u_stage2"]
 modes = ["func"]
-reason = "pixel reset span, asserted from the pin and released at the pixel edge that releases the builder and mailbox reset, which reaches in the ring domain only the two-stage synchronizer that shows the pixel reset"
+reason = "pixel reset span, asserted from the pin and released at the pixel edge that releases the builder and crossing reset, which reaches in the ring domain only the two-stage synchronizer that shows the pixel reset"
 
 # In test mode the synchronizers are bypassed, so the tester drives reset.
 [[crossing]]
