@@ -389,7 +389,9 @@ in the reset of the configuration crossing, and was mended in turn.
        acknowledge. The ring side then takes the acknowledge and clears
        ``commit_pending`` and ``config_lost``, but the reset has cleared
        the staging copy, which is never made again, so the next frame
-       runs on reset values.
+       runs on reset values. Where the pixel side serves the request once
+       more before it drops, ``config_lost`` stays set while the committed
+       settings are in force.
      - high
      - The ring side sees the pixel reset until the later reset ends,
        through a synchronizer released with it, voids both acknowledges

@@ -168,7 +168,7 @@ follow fails the check, so edit the map and this table together.
 
 In all, the ten sky130 macros (three grid-buffer macros, six LUTs and the
 surface store) become nine IHP macros (two, six and one). The 78 clock
-gates, the root buffer and the 14 flops of the seven synchronizers keep
+gates, the root buffer and the 18 flops of the nine synchronizers keep
 their instance names in both kits.
 
 Memories
@@ -402,7 +402,9 @@ mode named by the Tcl variable ``MODE``. These are the differences.
    * - Bound from ``rst_pix_n`` and ``rst_ring_n``
      - 11.0 ns
      - 8.0 ns
-     - The same limit, since the resets have no input delay.
+     - The same limit, since the resets have no input delay. The IHP flow
+       repairs the test-mode bypass on the global routes against 7.7 ns, to
+       keep 0.3 ns for detailed routing and extraction.
    * - Pixel-domain port budgets, ``func``
      - shares of the period: 40.0% for ``px_in``, 44.7% for ``grid``,
        50.6% for ``ft`` and ``px_out`` (4.704, 5.257, 5.951 and 5.951 ns)

@@ -453,21 +453,22 @@ reset through a second two-stage synchronizer (``u_store_reset``), so they
 enter and leave reset two pixel edges after the rest of the pixel domain,
 and always just after a clock edge. The crossing's part includes the commit
 and mailbox handshakes, the request synchronizers, the staging and shadow
-registers and the mailbox's service. The input stage, the frame timer, the
-lanes, the grid and the output stage take the first synchronizer's reset.
-The builder starts only at a frame start with droop on, and every frame
-start until a commit has been served after the reset has droop off, so the
-builder misses no start while it is still in reset. The surface store's enables are cleared by that reset at a clock
-edge, and its address and data registers, like the mailbox's copy of the
-command, have no reset. Every input of the surface store's pins therefore
-settles within the cycle in which the reset arrives, and a pixel reset never
-starts, cuts or corrupts a write. The builder's LUT write port is built the
-same way. The lanes' LUT read enable and the grid buffer's inputs, which
-come straight from the input stage, the engine and the fill, take the reset
-at once. The lanes read a LUT only while the LUT-valid flag is set, which
-only a completed build sets, and the engine reads only grid rows written in
-the current frame. A mailbox LUT read while the flag is clear returns the
-table as the reset left it.
+registers and the mailbox's command copy and result. The input stage, the
+frame timer, the lanes, the grid and the output stage take the first
+synchronizer's reset. The builder starts only at a frame start with droop
+on, and every frame start until a commit has been served after the reset has
+droop off, so the builder misses no start while it is still in reset. The
+surface store's enables are cleared by that reset at a clock edge, and its
+address and data registers, like the mailbox's copy of the command, have no
+reset. Every input of the surface store's pins therefore settles within the
+cycle in which the reset arrives, and a pixel reset never starts, cuts or
+corrupts a write. The builder's LUT write port is built the same way. The
+lanes' LUT read enable and the grid buffer's inputs, which come straight
+from the input stage, the engine and the fill, take the reset at once. The
+lanes read a LUT only while the LUT-valid flag is set, which only a
+completed build sets, and the engine reads only grid rows written in the
+current frame. A mailbox LUT read while the flag is clear returns the table
+as the reset left it.
 
 An acknowledge that the pixel side raised just before a pixel reset stays
 high until the later reset clears it, up to two pixel edges after the pin
@@ -476,20 +477,19 @@ therefore sees the pixel reset from the moment the pin falls until two ring
 edges after the later reset ends. Its synchronizer is cleared by a third
 two-stage synchronizer in the pixel domain (``u_reset_span``), which the
 first one clears and which releases at the same pixel edge as
-``u_store_reset``. From the ring edge after the one that first sees the
-pixel reset until the edge after the one that sees it end, the ring side
-ignores both acknowledges and keeps both requests up. An acknowledge raised
-before the reset has left the ring side's synchronizers by then, so the ring
-side takes only the acknowledge of a service made after the reset. A commit
-or mailbox command whose acknowledge meets a pixel reset is therefore served
-again. The commit makes a new staging copy, and commit-pending and
-configuration-lost clear only when that copy is acknowledged. An
-acknowledge that the ring side takes at the edge that first sees the reset,
-or before it, stands, and the reset then sets configuration-lost. This
-holds for any ratio of the two clock periods. The ring side loads the
-pixel reset into one register and masks the acknowledges with it, because
-the pin can raise the pixel reset at any time, and commit-pending, busy, the
-requests and ``MB_RDATA`` must not split on it.
+``u_store_reset``. At every ring edge whose previous edge saw the pixel
+reset, the ring side ignores both acknowledges and keeps both requests up.
+An acknowledge raised before the reset has left the ring side's
+synchronizers by then, so the ring side takes only the acknowledge of a
+service made after the reset. A commit or mailbox command whose acknowledge
+meets a pixel reset is therefore served again. The commit makes a new
+staging copy, and commit-pending and configuration-lost clear only when that
+copy is acknowledged. An acknowledge that the ring side takes at the edge
+that first sees the reset, or before it, stands, and the reset then sets
+configuration-lost. This holds for any ratio of the two clock periods. The
+ring side loads the pixel reset into one register and masks the acknowledges
+with it, because the pin can raise the pixel reset at any time, and
+commit-pending, busy, the requests and ``MB_RDATA`` must not split on it.
 
 Modes
 ~~~~~

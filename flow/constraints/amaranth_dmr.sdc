@@ -129,3 +129,8 @@ set_input_delay {*}$pix -min 0.0 [get_ports {scan_en test_mode}]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
 # A raw reset has no hold relation to either clock, so drop its hold check.
 set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
+if {$mode eq "flow"} {
+  # The flow repairs the test-mode reset bypass on the global routes, so
+  # hold 0.3 ns of the bound back for detailed routing and extraction.
+  set_max_delay 7.7 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
+}

@@ -53,6 +53,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_slew.rpt]
 report_routed_timing global_route_slew
 
+# Repair setup in the shift view as well. The flow holds test_mode at 0, so
+# it never times the reset pins' paths straight to the flops, which the
+# shift mode bounds. In run 61 the store reset crossed the core through nine
+# sg13g2_buf_1 that timing-driven placement had left, 0.108 ns over.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+release_test_ports
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file congestion_shift.rpt]
+report_routed_timing global_route_shift
+
 # Protect the long nets against antennas before any filler goes in
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
