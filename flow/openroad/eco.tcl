@@ -201,6 +201,39 @@ foreach corner {slow fast} {
 repair_signal_nets
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+# Take out every chain of three or more new buffers that each drive only the
+# next, then repair again without buffering. Setup repair isolates a side
+# load behind one more buffer on each pass, and in run 65 it strung 40 in a
+# row on a lane's multiply until that side path itself had no slack left,
+# which its routed wires then missed by 1.8 ns.
+set next_buffer {}
+set has_previous {}
+foreach inst [[block] getInsts] {
+  if {[info exists before_place([$inst getId])] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set loads [lsearch -all -inline -not -exact [[[$inst findITerm X] getNet] getITerms] [$inst findITerm X]]
+  if {[llength $loads] != 1 || [llength [[[$inst findITerm X] getNet] getBTerms]]} continue
+  set load [[lindex $loads 0] getInst]
+  if {[info exists before_place([$load getId])] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+  dict set next_buffer [$inst getName] [$load getName]
+  dict set has_previous [$load getName] 1
+}
+set chained {}
+dict for {first following} $next_buffer {
+  if {[dict exists $has_previous $first]} continue
+  set chain [list $first]
+  while {[dict exists $next_buffer [lindex $chain end]]} {
+    lappend chain [dict get $next_buffer [lindex $chain end]]
+  }
+  if {[llength $chain] >= 3} {
+    lappend chained {*}$chain
+  }
+}
+stage_note "eco: [llength $chained] buffers in chains of three or more taken out"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
+}
 release_test_ports
 repair_hold $::env(ECO_HOLD_MARGIN)
 
