@@ -10,7 +10,11 @@ specification.
 Figures that come from a run of the flow name that run. Run 60 is the
 closing run of the current design, which carries the reset and status
 mends, laid out by release 1.2's flow with timing-driven global placement.
-The figures below are its own unless they name another run.
+The figures below are its own unless they name another run. The RTL has
+since gained the pixel reset span (the specification, section Resets),
+and no layout of it has passed sign-off yet. Its first layout (run 65)
+came out at 2266.56 x 1149.12 um, with the ring pins 3.78 um further north,
+so expect these figures to change with its closing run.
 
 Outline and orientation
 -----------------------

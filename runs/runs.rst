@@ -620,3 +620,63 @@ faults.
      - 0
      - 1,112,492
      - ``r57_reset_mends.rst``
+   * - 61
+     - ``ef4d6f7``, 3 planes
+     - global route, stopped at the detailed route's gate: ``make signoff`` of a clean clone with the pixel reset span; the shift mode's reset bypass missed its bound by 0.108 ns
+     - +0.084 (global route)
+     - 0.0
+     - +0.053 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,130,681 (global route)
+     - ``r61_reset_span.rst``
+   * - 62
+     - ``ef4d6f7``, 3 planes
+     - global route, probe from run 61's placement: every ``sg13g2_buf_1`` swapped for ``sg13g2_buf_2``; not in the flow
+     - -0.134 (global route)
+     - -0.1
+     - +0.051 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,134,047 (global route)
+     - ``r61_reset_span.rst``
+   * - 63
+     - ``ef4d6f7``, 3 planes
+     - global route, probe: setup repair in the shift view against the 8 ns bound; shift setup -0.080 ns after the antenna repair
+     - +0.084 (global route)
+     - 0.0
+     - +0.053 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,130,685 (global route)
+     - ``r61_reset_span.rst``
+   * - 64
+     - ``ef4d6f7``, 3 planes
+     - global route, probe: the same repair against the flow's 7.7 ns bound; shift setup +0.342 ns
+     - +0.084 (global route)
+     - 0.0
+     - +0.053 (global route, fast)
+     - 0 (global route)
+     - --
+     - 1,130,692 (global route)
+     - ``r61_reset_span.rst``
+   * - 65
+     - ``ef4d6f7``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``9ce3c0b``; setup missed after the ECO strung 40 buffers on a lane's multiply
+     - -1.832 (final stage)
+     - -9.8
+     - +0.071 (final stage, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,139,091
+     - ``r61_reset_span.rst``
+   * - 66
+     - ``ef4d6f7``, 3 planes
+     - final stage, probe from run 65's detailed route: the ECO's buffer chains taken out (commit ``7d42204``)
+     - -0.434 (final stage)
+     - -1.5
+     - +0.071 (final stage, fast)
+     - --
+     - --
+     - 1,138,596
+     - ``r61_reset_span.rst``
