@@ -135,7 +135,17 @@ Two changes of the ECO were run again from run 65's detailed route.
 The chain removal took out 55 buffers. The path that is left is lane 5's
 multiply again, from ``s8_level[1]`` to ``s9_product_low[19]``, whose last
 gates drive 64 to 110 fF of wire. Functional setup is still missed, so
-the mended design has no signed-off layout. The lanes' multiplies lie
-along the east edge, and the placement of lane 5's stage 9 registers, far
-from their logic, is the next thing to examine, at the global routes
-against the extracted wires.
+the mended design has no signed-off layout.
+
+The placement by unit of runs 61 to 66 (``make unit-picture`` on the
+detailed placement, ``r65_by_unit.png``) shows why. Lanes 4 and 5 are each
+split in two, one part west of the middle and one along the east edge
+under the surface store, and the builder spreads from the middle to the
+south-east corner between them. A lane's multiply therefore crosses the
+builder. Holding each lane together in placement is the next thing to
+judge, at the global routes and against the extracted wires of the
+detailed route, before another clean run.
+
+.. image:: r65_by_unit.png
+   :width: 600
+   :alt: Placement by unit of run 65, with lanes 4 and 5 each in two parts and the builder between them
