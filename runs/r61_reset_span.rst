@@ -138,14 +138,14 @@ gates drive 64 to 110 fF of wire. Functional setup is still missed, so
 the mended design has no signed-off layout.
 
 The placement by unit of runs 61 to 66 (``make unit-picture`` on the
-detailed placement, ``r65_by_unit.png``) shows why. Lanes 4 and 5 are each
-split in two, one part west of the middle and one along the east edge
-under the surface store, and the builder spreads from the middle to the
-south-east corner between them. A lane's multiply therefore crosses the
+detailed placement, ``r65_by_unit.png``) shows why. Lanes 4 and 5 each lie in
+parts far apart, west of the middle and towards the east edge under the
+surface store, and the builder spreads from the middle to the south-east
+corner between them. A lane's multiply therefore crosses the
 builder. Holding each lane together in placement is the next thing to
 judge, at the global routes and against the extracted wires of the
 detailed route, before another clean run.
 
 .. image:: r65_by_unit.png
    :width: 600
-   :alt: Placement by unit of run 65, with lanes 4 and 5 each in two parts and the builder between them
+   :alt: Placement by unit of run 65, with lanes 4 and 5 each in parts far apart and the builder between them
