@@ -110,10 +110,26 @@ surface enable check, the instance map, the sky130 timing estimate
 (+2.334 ns) and the netlist comparison (12 runs equal).
 ``make power-sources-check`` passed on the committed feed points.
 
+Sign-off's own run gave SIGNOFF FAIL, with 29 checks passed and slack
+failed in both modes::
+
+  fail setup/func/slow_1p08V_125C: -1.8322 ns (at least 0), g_lane[4].u_lane.s9_product_high[1]$_DFF_P_/Q to g_lane[4].u_lane.s10_scaled[3]$_DFF_P_/D; 18 of 13615 endpoints miss, by 9.754 ns in all
+  fail setup/shift/slow_1p08V_125C: -0.71191 ns (at least 0), rst_pix_n to u_builder.surface_wdata[18]$_DFFE_PP_/D; 8 of 13202 endpoints miss, by 1.852 ns in all
+
+The shift miss is the reset bypass again. The global route stage had
+left it at +0.342 ns, but the ECO's fanout repair, which works in the
+functional view only, put ``fanout21239`` (``sg13g2_buf_2``) on 233 fF in
+its path, and ``place12900``, still an ``sg13g2_buf_1``, drove 136 fF on
+the routed wires. The ECO needs the same shift-view repair as the global
+route stage. Hold passed at +0.071 ns (fast), IR, DRC, LVS, antennas,
+equivalence, crossings and the bench with mutants and coverage passed,
+and the block drew 67.8 mW at typical.
+
 Run 66: the ECO's buffer chains
 -------------------------------
 
-Two changes of the ECO were run again from run 65's detailed route.
+Two changes of the ECO were run again from run 65's detailed route, and
+judged on the final stage's functional view only.
 
 .. list-table::
    :header-rows: 1

@@ -663,9 +663,9 @@ faults.
    * - 65
      - ``ef4d6f7``, 3 planes
      - GDS, ``make signoff`` of a clean clone of ``9ce3c0b``; setup missed after the ECO strung 40 buffers on a lane's multiply
-     - -1.832 (final stage)
+     - -1.832 (sign-off; shift -0.712)
      - -9.8
-     - +0.071 (final stage, fast)
+     - +0.071 (sign-off, fast)
      - 0 (global route)
      - 0 (router)
      - 1,139,091
