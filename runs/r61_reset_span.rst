@@ -123,7 +123,9 @@ its path, and ``place12900``, still an ``sg13g2_buf_1``, drove 136 fF on
 the routed wires. The ECO needs the same shift-view repair as the global
 route stage. Hold passed at +0.071 ns (fast), IR, DRC, LVS, antennas,
 equivalence, crossings and the bench with mutants and coverage passed,
-and the block drew 67.8 mW at typical.
+and the block drew 67.8 mW at typical. ``make clock-power`` gave 23.79 mW
+for the clock network (run 60: 20.84 mW), and the sky130 reference passed
+its 12 checks. The run took 167 minutes.
 
 Run 66: the ECO's buffer chains
 -------------------------------
