@@ -1,4 +1,4 @@
-Runs 61 to 66: the pixel reset span
+Runs 61 to 67: the pixel reset span
 ===================================
 
 A commit whose acknowledge met a short pixel reset could be lost while
@@ -155,7 +155,15 @@ multiply again, from ``s8_level[1]`` to ``s9_product_low[19]``, whose last
 gates drive 64 to 110 fF of wire. Functional setup is still missed, so
 the mended design has no signed-off layout.
 
-The placement by unit of runs 61 to 66 (``make unit-picture`` on the
+Run 67 repeated run 66 with one more step in the ECO: a setup repair in
+the shift view, by sizing alone, after the functional one. It resized
+three cells. Sign-off's slack check on the result (``signoff run --only
+slack``) passed the shift mode and still failed the functional one::
+
+  fail setup/func/slow_1p08V_125C: -0.43325 ns (at least 0), g_lane[5].u_lane.s8_level[1]$_DFF_P_/Q to g_lane[5].u_lane.s9_product_low[19]$_DFF_P_/D; 8 of 13615 endpoints miss, by 1.519 ns in all
+  setup/shift/slow_1p08V_125C pass 0.12082 ns (at least 0), rst_pix_n to u_builder.surface_wdata[18]$_DFFE_PP_/D
+
+The placement by unit of runs 61 to 67 (``make unit-picture`` on the
 detailed placement, ``r65_by_unit.png``) shows why. Lanes 4 and 5 each lie in
 parts far apart, west of the middle and towards the east edge under the
 surface store, and the builder spreads from the middle to the south-east

@@ -680,3 +680,13 @@ faults.
      - --
      - 1,138,596
      - ``r61_reset_span.rst``
+   * - 67
+     - ``ef4d6f7``, 3 planes
+     - final stage and sign-off's slack check, probe from run 65's detailed route: the ECO of run 66 with the shift view's repair repeated
+     - -0.433 (sign-off; shift +0.121)
+     - -1.5
+     - +0.071 (sign-off, fast)
+     - --
+     - --
+     - --
+     - ``r61_reset_span.rst``

@@ -235,6 +235,13 @@ if {[llength $chained]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 }
 release_test_ports
+
+# Repair the shift view's setup again, by sizing alone, as on the global
+# routes. In run 65 the functional repair's fanout buffers put the reset
+# bypass from rst_pix_n 0.712 ns over its bound at sign-off.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering
+release_test_ports
 repair_hold $::env(ECO_HOLD_MARGIN)
 
 # Legalize the new and resized cells only, so that the rest keep their wires
