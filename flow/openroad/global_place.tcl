@@ -23,7 +23,15 @@ set channel_blockage [odb::dbBlockage_create [block] {*}$channel_box]
 # Place for timing as well as wire length. Placed for wire length alone,
 # the builder stretched along the LUT bank, and its decay product path
 # crossed the core four times, 0.6 ns short after the tree's repair.
+#
+# The placer weights the nets of its worst paths against the worst slack.
+# With scan_en free, its net is still unbuffered here and reads about
+# -70 ns, so the lanes' own paths got next to no weight: run 65 left lane 5's
+# multiply 5.3 ns short in the functional view. Time the placement in the
+# functional view; repair buffers scan_en later.
+set_case_analysis 0 [get_ports scan_en]
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
+release_test_ports
 stage_note "global placement done"
 
 # Stitch the scan chains by location, then place the new buffers
