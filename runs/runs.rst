@@ -690,3 +690,33 @@ faults.
      - --
      - --
      - ``r61_reset_span.rst``
+   * - 68
+     - ``ef4d6f7``, 3 planes
+     - final stage and sign-off's slack and power checks, probe of ``b28e4c1`` from run 65's floorplan: global placement timed in the functional view
+     - +0.356 (sign-off; shift +0.483)
+     - 0.0
+     - +0.081 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,114,192
+     - ``r68_functional_placement.rst``
+   * - 69
+     - ``ef4d6f7``, 3 planes
+     - ECO, ``make signoff`` of a clean clone of ``b28e4c1``, stopped since the open list still held the setup row; equal to run 68 up to the detailed route
+     - +0.119 (global route)
+     - 0.0
+     - +0.051 (global route, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,109,161 (detailed route)
+     - ``r68_functional_placement.rst``
+   * - 70
+     - ``ef4d6f7``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``07a20ef``: SIGNOFF PASS, every project step passing but the clock power target (21.07 mW)
+     - +0.356 (sign-off; shift +0.483)
+     - 0.0
+     - +0.081 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,114,192
+     - ``r68_functional_placement.rst``
