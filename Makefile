@@ -342,6 +342,15 @@ clock-power-tree: $(CTS_REPAIR_DONE)
 	@$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(BUILD_DIR)/odb/4_2_cts_repair.odb CLOCK_POWER_SPEF= \
 	  CLOCK_POWER_INSTANCES= CLOCK_POWER_TAG=tree CLOCK_POWER_ESTIMATE=placement
 
+# Routed clock wire by class, on make clock-power's table of the same block
+CLOCK_WIRE_ODB ?= $(FINAL_ODB)
+CLOCK_WIRE_CELLS ?= $(BUILD_DIR)/clock_power/routed/clock_power_cells.tsv
+
+.PHONY: clock-wire
+clock-wire:
+	@CLOCK_WIRE_ODB=$(CLOCK_WIRE_ODB) CLOCK_WIRE_CELLS=$(CLOCK_WIRE_CELLS) \
+	  openroad -python -no_init -no_splash -exit flow/scripts/clock_wire.py
+
 # The report must fail when the gate activity is missing
 clock-power-selftest: $(CLOCK_POWER_DEPS)
 	@mkdir -p $(BUILD_DIR)/clock_power/selftest

@@ -129,7 +129,7 @@ Run 65's clock network drew 23.79 mW, 2.95 mW over run 60, and its
 block 67.8 mW, 4.9 mW over run 60. The netlist had only two more
 flip-flops, so the layout accounts for it. The classes of ``make
 clock-power`` and the routed length of the nets that each class drives
-(read from the final databases) compare as follows.
+(``make clock-wire`` on each run's final database) compare as follows.
 
 .. list-table:: Clock network at typical on sign-off's power table
    :header-rows: 1
