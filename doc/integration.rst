@@ -7,20 +7,16 @@ block is one flat hard macro on IHP SG13G2. The ports and registers are given
 in the interface specification, and the arithmetic and reset behaviour in the
 specification.
 
-Figures that come from a run of the flow name that run. Run 60 is the
-closing run of the current design, which carries the reset and status
-mends, laid out by release 1.2's flow with timing-driven global placement.
-The figures below are its own unless they name another run. The RTL has
-since gained the pixel reset span (the specification, section Resets),
-and no layout of it has passed sign-off yet. Its first layout (run 65)
-came out at 2266.56 x 1149.12 um, with the ring pins 3.78 um further north,
-so expect these figures to change with its closing run.
+Figures that come from a run of the flow name that run. Run 70 is the
+closing run of the current design, which carries the pixel reset span (the
+specification, section Resets). The figures below are its own unless they
+name another run.
 
 Outline and orientation
 -----------------------
 
-The outline is 2267.04 x 1145.34 um (run 60), with the long side east-west.
-The core sits about 10 um inside it (2246.88 x 1122.66 um, run 60), and the
+The outline is 2266.56 x 1149.12 um (run 70), with the long side east-west.
+The core sits about 10 um inside it (2246.40 x 1126.44 um, run 70), and the
 margin between holds only pins, supply straps and wires, so the block needs no
 placement halo beyond its outline.
 
@@ -29,7 +25,7 @@ with the second instance mirrored. The mirror keeps
 the rows horizontal and the supply straps vertical, and it turns the
 standard cells and SRAMs only into orientations that their kit abstracts
 allow (``SYMMETRY X Y``). Mirroring changes no wire length, so the timing
-views serve both instances. The sign-off of run 60 checked the block in R0
+views serve both instances. The sign-off of run 70 checked the block in R0
 alone, so run the chip's DRC and LVS on the mirrored instance too.
 
 In an MY instance the west and east edges swap. The clocks, resets, pixel
@@ -56,7 +52,7 @@ instance.
    * - Pins
      - Edge
      - Layer
-     - Position along the edge, run 60 (um)
+     - Position along the edge, run 70 (um)
    * - ``clk_pix``, ``rst_pix_n``
      - west, south end
      - Metal3
@@ -65,11 +61,11 @@ instance.
        ``ft_rate``
      - west, middle
      - Metal3
-     - y = 410.76 to 992.88, in that order
+     - y = 410.76 to 996.66, in that order
    * - ``clk_ring``, ``rst_ring_n``, ``ring_in``
      - west, north end
      - Metal3
-     - y = 1094.10 to 1128.96
+     - y = 1097.88 to 1132.74
    * - ``ring_out``
      - north, west end
      - Metal2
@@ -77,11 +73,11 @@ instance.
    * - ``grid_valid``, ``grid_data``, ``grid_ready``
      - north, between grid buffer B and the surface store
      - Metal2
-     - x = 1432.80 to 1810.56
+     - x = 1432.80 to 1810.08
    * - ``px_out_valid``, ``px_out_data``
      - east
      - Metal3
-     - y = 31.50 to 921.06
+     - y = 31.50 to 924.84
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south, west end
      - Metal2
@@ -104,9 +100,9 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, and the SRAM periphery and
 arrays are tied to it. Its supply pins are vertical TopMetal1 straps, 4 um
 wide and the full height of the outline, 30 for VDD and 29 for VSS
-(run 60) at a 75.6 um pitch a net. VDD and VSS alternate every 37.8 um, with
+(run 70) at a 75.6 um pitch a net. VDD and VSS alternate every 37.8 um, with
 the first VDD strap centred at x = 28.98 um and the first VSS strap at
-x = 66.78 um (run 60).
+x = 66.78 um (run 70).
 
 TopMetal2 is left empty for the chip. Feed the block with horizontal
 TopMetal2 straps that cross its TopMetal1 straps, and drop vias where they
@@ -114,12 +110,12 @@ cross. The IR-drop figure of the block is taken with that feed, VDD and VSS
 straps in pairs every 151.2 um (twice the TopMetal1 pitch), the VDD straps
 at 37.8 um plus a multiple of 151.2 um above the block's south edge and the
 VSS straps 75.6 um above each VDD strap. That makes 244 VDD and 204 VSS feed
-points (run 60). A coarser pitch raises the drop, so check the figure again
+points (run 70). A coarser pitch raises the drop, so check the figure again
 if the chip's grid is coarser. An MY instance keeps the same feed, since the
 mirror moves no strap in y.
 
-The block's static IR drop is 0.050% on VDD and 0.056% on VSS, 0.67 mV at
-worst (run 60), against its budget of 3% a rail. The figure counts only the
+The block's static IR drop is 0.046% on VDD and 0.064% on VSS, 0.77 mV at
+worst (run 70), against its budget of 3% a rail. The figure counts only the
 drop inside the block, from the feed points to its cells, with the feed
 points held at the ideal supply. The drop of the chip's own grid up to the
 feed points adds to it directly. Reserve the block's full 3% (36 mV of
@@ -128,8 +124,8 @@ the feed points within what remains. The block's slow corner is timed at
 1.08 V, so the supply tolerance, the chip's drop and the block's drop
 together must leave the cells at least that.
 
-The block draws 62.9 mW at the typical corner on the workload run (run 60),
-20.8 mW of it in the clock network. Release 1.2 (run 46) drew 63.6 mW,
+The block draws 62.4 mW at the typical corner on the workload run (run 70),
+21.1 mW of it in the clock network. Release 1.2 (run 46) drew 63.6 mW,
 21.4 mW of it in the clock network.
 
 Metal fill
@@ -138,24 +134,24 @@ Metal fill
 The block carries no metal fill and no fill-exclusion marks, and its
 sign-off did not check density. Fill is left to the chip, over the block's
 outline as well. These are the densities of the block's drawn metal over
-its outline in the GDS of run 60 (``make metal-density``: merged shapes of
+its outline in the GDS of run 70 (``make metal-density``: merged shapes of
 each layer's drawing purpose, SRAMs and standard cells included).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density, run 60
+     - Density, run 70
    * - Metal1
      - 29.1%
    * - Metal2
-     - 14.6%
+     - 14.0%
    * - Metal3
-     - 19.1%
+     - 19.8%
    * - Metal4
-     - 14.5%
+     - 13.6%
    * - Metal5
-     - 10.1%
+     - 10.9%
    * - TopMetal1
      - 10.5%
    * - TopMetal2
@@ -189,23 +185,23 @@ Clocks
 core, which drives the block's clock tree. The source-driver line latches
 take ``px_out``, so match their clock to the arrival of ``clk_pix`` at the
 block's registers. The figures below are from ``make clock-report`` on the
-extracted routed wires of run 60, counted from the ``clk_pix`` pin.
+extracted routed wires of run 70, counted from the ``clk_pix`` pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, run 60
+   * - Corner, run 70
      - Earliest register
      - Latest register
      - ``px_out`` registers
    * - slow (1.08 V, 125 C)
-     - 2.020 ns
-     - 2.510 ns
-     - 2.140 to 2.276 ns
+     - 2.208 ns
+     - 2.645 ns
+     - 2.242 to 2.296 ns
    * - fast (1.32 V, -40 C)
-     - 0.898 ns
-     - 1.118 ns
-     - 0.977 to 1.034 ns
+     - 0.987 ns
+     - 1.187 ns
+     - 1.020 to 1.052 ns
 
 Both corners meet the specification's caps of 2.7 ns of insertion and
 0.6 ns of skew (the specification, section Clock).
@@ -267,7 +263,7 @@ minimum delay is 0 ns at every port.
      - 30% of the period
 
 The port registers of each clock are balanced to their mean arrival. These
-are the arrivals at the port registers in the sign-off of run 60, counted from
+are the arrivals at the port registers in the sign-off of run 70, counted from
 the clock pin, with the largest difference of one register from the mean.
 
 .. list-table::
@@ -279,19 +275,19 @@ the clock pin, with the largest difference of one register from the mean.
      - Typical
      - Fast
    * - ``clk_pix``
-     - 235
-     - 2.157 ns, 0.171 ns
-     - 1.391 ns, 0.104 ns
-     - 0.967 ns, 0.069 ns
+     - 237
+     - 2.270 ns, 0.135 ns
+     - 1.462 ns, 0.082 ns
+     - 1.014 ns, 0.055 ns
    * - ``clk_ring``
      - 56
-     - 0.719 ns, 0.085 ns
-     - 0.463 ns, 0.054 ns
-     - 0.315 ns, 0.035 ns
+     - 0.674 ns, 0.049 ns
+     - 0.433 ns, 0.033 ns
+     - 0.295 ns, 0.025 ns
 
-Within these budgets the outputs keep 2.910 ns of setup slack at the slow
-corner (``scan_out[3]``) and 0.126 ns of hold slack at the fast corner
-(``px_out_data[24]``) in run 60.
+Within these budgets the outputs keep 2.802 ns of setup slack at the slow
+corner (``scan_out[4]``) and 0.122 ns of hold slack at the fast corner
+(``px_out_data[58]``) in run 70.
 
 In the shift mode every port has 30% of the 40 ns period (12 ns). The
 constraints assume an ``sg13g2_buf_4`` driving each input, an
@@ -351,10 +347,10 @@ stays in one clock domain, so the block has no lockup latch, and each
 
    * - Chains
      - Clock
-     - Flops a chain, run 60
+     - Flops a chain, run 70
    * - 0 to 7
      - ``clk_pix``
-     - 769, 769, 771, 769, 771, 769, 769 and 766
+     - 769, 769, 769, 770, 773, 769, 769 and 767
    * - 8
      - ``clk_ring``
      - 218
@@ -373,7 +369,7 @@ Hand-off views
 (LEF), the netlist, the SPEF and a Liberty timing model for each of the
 slow, typical and fast corners, and the constraints of the functional and
 shift modes. ``make check-views`` reads them as the chip will and holds them to the
-routed block, and run 60's set passed it. The timing models are written
+routed block, and run 70's set passed it. The timing models are written
 without a driving cell on any input or clock port, so the arcs start at the
 block's pins and you add your own drivers at the chip level. The SDC views
 keep the driving cells of the constraints. Each model gives ``VDD`` and
