@@ -460,6 +460,19 @@ metal-density: $(GDS_DONE)
 	@klayout -zz -r flow/scripts/metal_density.py -rd gds=$(FINAL_GDS) 2>&1 | tee $(LOG_DIR)/metal_density.log | grep '^\[density\]'
 	@grep -q '^\[density\] TopMetal2' $(LOG_DIR)/metal_density.log
 
+# Antenna ratios of the GDS with the SRAMs' own gates and wires, on a copy of
+# the kit's deck that counts a diffusion only from the layer that joins it
+ANTENNA_GDS_DIR := $(BUILD_DIR)/antenna_gds
+ANTENNA_THREADS := 8
+export ANTENNA_THREADS
+
+.PHONY: antenna-gds antenna-gds-selftest
+antenna-gds: $(GDS_DONE)
+	@$(or $(PYTHON_EXE),python3) flow/scripts/antenna_gds.py $(FINAL_GDS) $(DESIGN_TOP) $(ANTENNA_GDS_DIR)
+
+antenna-gds-selftest:
+	@flow/scripts/antenna_gds_selftest.sh $(ANTENNA_GDS_DIR)/selftest
+
 # Worst setup paths after detailed placement
 PATHS_COUNT ?= 30
 .PHONY: worst-paths
@@ -673,7 +686,7 @@ SKY130_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,struc
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in route views check-views power-sources-check check-floorplan synth-sky130 sky130-db time-sky130 clock-report \
+	for step in route antenna-gds antenna-gds-selftest views check-views power-sources-check check-floorplan synth-sky130 sky130-db time-sky130 clock-report \
 	    "scan-shift scan-shift-selftest SCAN_ODB=$(FINAL_ODB)" xcheck sram-enable check-instance-map \
 	    "compare-netlists COMPARE_IHP_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v"; do \
 	  echo "[signoff] make $$step"; \
@@ -707,6 +720,7 @@ ci:
 	$(MAKE) --no-print-directory sram-enable-selftest
 	$(MAKE) --no-print-directory check-instance-map
 	$(MAKE) --no-print-directory check-instance-map-selftest
+	$(MAKE) --no-print-directory antenna-gds-selftest
 
 .PHONY: clean
 clean:

@@ -244,6 +244,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering
 release_test_ports
 repair_hold $::env(ECO_HOLD_MARGIN)
 
+# Give the SRAM nets that the repair changed their diodes again
+set sram_diodes [add_sram_diodes]
+
 # Legalize the new and resized cells only, so that the rest keep their wires
 set locked {}
 foreach inst [[block] getInsts] {
@@ -258,6 +261,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_connect
+report_diode_moves $sram_diodes
 
 # Take the wires off every net whose pins were added, moved or resized
 set touched {}

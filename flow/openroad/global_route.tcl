@@ -66,6 +66,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [report_file congestion_shift.rpt]
 report_routed_timing global_route_shift
 
+# Put diodes beside the SRAMs' pins, after the last repair that can
+# rebuffer their nets
+global_route -start_incremental
+place_sram_diodes
+global_route -end_incremental -congestion_report_file [report_file congestion_diodes.rpt]
+
 # Protect the long nets against antennas before any filler goes in
 repair_antennas $::env(ANTENNA_DIODE) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_placement -verbose
