@@ -88,7 +88,7 @@ proc place_scan_hold_buffers {} {
 # Put a diode beside each SRAM input pin and beside each gate that an SRAM
 # output drives. The gates and wires inside an SRAM are missing from the
 # router's antenna model, so such nets can break the rule in the GDS while
-# check_antennas passes (223 against 200 on a LUT's clock pin). A net keeps
+# check_antennas passes. A net keeps
 # its diodes through later repairs, so only the missing ones are added.
 # Returns each new diode with the spot that it was put at, unlegalized.
 proc add_sram_diodes {} {
@@ -176,8 +176,8 @@ proc report_diode_moves {added} {
 
 # Give each new diode a free site of its own near its spot, in one of the
 # four nearest rows, and hold it there. Legalized as free cells, the diodes
-# landed 15 um from their spots on average, since the rows along the SRAMs'
-# pin edges are full, and the router would then join them only on Metal3.
+# land about 15 um from their spots, since the rows along the SRAMs' pin
+# edges are full, and the router then joins them only on Metal3.
 proc claim_diode_sites {added} {
   set site [[lindex [[block] getRows] 0] getSite]
   set site_width [$site getWidth]
