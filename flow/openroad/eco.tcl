@@ -446,6 +446,71 @@ foreach step {diodes rule} {
   detailed_route {*}$route_args
   set antennas [antenna_violations]
 }
+# The gate pins within ANTENNA_GDS_MARGIN percent of a limit, from the
+# check's full report, as a dictionary from each net to its pins
+proc antenna_pins_near {margin} {
+  set path [report_file antennas_full.rpt]
+  check_antennas -verbose -report_file $path
+  set report [open $path]
+  set near {}
+  set net ""
+  set pin ""
+  set ratio ""
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Net:\s+(\S+)} $line -> name]} {
+      set net [[block] findNet $name]
+      if {$net eq "NULL"} {
+        error "the antenna report names $name, which is no net of the design"
+      }
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin [[block] findITerm $name]
+      if {$pin eq "NULL"} {
+        error "the antenna report names $name, which is no pin of the design"
+      }
+    } elseif {[regexp {^\s*Required ratio:\s+(\S+)} $line -> limit]} {
+      if {$ratio eq "" || $pin eq ""} {
+        error "a limit in $path that follows no ratio, net and pin"
+      }
+      # Skip SRAM pins, which have their diodes beside them
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set ratio ""
+        continue
+      }
+      if {$limit > 0 && $ratio > $limit * (1 - $margin / 100.0)} {
+        dict set near $net $pin 1
+      }
+      set ratio ""
+    } elseif {[regexp {ratio:\s+(\S+)} $line -> value]} {
+      set ratio $value
+    }
+  }
+  close $report
+  return $near
+}
+
+# Put a diode beside each gate pin that is close to a limit, and route its
+# net again, in rounds while any is left. The GDS reads about 2% more metal
+# area than check_antennas, so a pin just under a limit here can be over it
+# there.
+set near [antenna_pins_near $::env(ANTENNA_GDS_MARGIN)]
+set margin_round 0
+while {[dict size $near] && $margin_round < $::env(ANTENNA_ITERATIONS)} {
+  incr margin_round
+  set pins 0
+  dict for {net gates} $near {
+    incr pins [dict size $gates]
+  }
+  stage_note "eco: $pins gate pins on [dict size $near] nets within $::env(ANTENNA_GDS_MARGIN)% of an antenna limit, margin round $margin_round"
+  global_route -start_incremental
+  add_gate_diodes $near
+  global_route -end_incremental -congestion_report_file [report_file congestion_eco_margin.rpt]
+  detailed_route {*}$route_args
+  set antennas [antenna_violations]
+  set near [antenna_pins_near $::env(ANTENNA_GDS_MARGIN)]
+}
+stage_note "eco: [dict size $near] nets within $::env(ANTENNA_GDS_MARGIN)% of an antenna limit after $margin_round margin rounds"
+
 stage_note "eco: [count_route_violations $drc_report] router violations, $antennas antenna violations"
 if {$antennas} {
   error "$antennas antenna violations left after $round repair rounds and both repair steps, see [report_file antennas.rpt]"
