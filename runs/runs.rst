@@ -720,3 +720,53 @@ faults.
      - 0 (router)
      - 1,114,192
      - ``r68_functional_placement.rst``
+   * - 71
+     - ``ef4d6f7``, 3 planes
+     - GDS and ``make antenna-gds``, the flow of ``b9ac5ae`` from global route on the tree stage of a clean clone of ``ca224e0``: SRAM diodes; two nets over the antenna limit on the GDS
+     - +0.273 (final stage)
+     - 0.0
+     - +0.063 (final stage, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,124,471
+     - ``r71_sram_diodes.rst``
+   * - 72
+     - ``ef4d6f7``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``d641e62``: SIGNOFF PASS, every project step passing but ``make antenna-gds`` (201.1 and 202.3) and clock power (21.06 mW)
+     - +0.273 (sign-off; shift +0.361)
+     - 0.0
+     - +0.073 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,124,471
+     - ``r71_sram_diodes.rst``
+   * - 73
+     - ``ef4d6f7``, 3 planes
+     - GDS and ``make antenna-gds``, the flow of ``ca224e0`` rebuilt from run 71's tree stage: four nets over the antenna limit on the GDS (201.1 to 221.4)
+     - +0.356 (final stage)
+     - 0.0
+     - +0.070 (final stage, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,114,192
+     - ``r71_sram_diodes.rst``
+   * - 74
+     - ``ef4d6f7``, 3 planes
+     - GDS, ``make antenna-gds`` and ``signoff run --record``, probe of the ECO of ``97ad102`` on run 71's detailed route: antenna check clean, SIGNOFF PASS
+     - +0.273 (sign-off; shift +0.361)
+     - 0.0
+     - +0.072 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,124,607
+     - ``r71_sram_diodes.rst``
+   * - 75
+     - ``ef4d6f7``, 3 planes
+     - global route, ``make signoff`` of a clean clone of ``97ad102``, stopped for lack of time
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r71_sram_diodes.rst``
