@@ -1,9 +1,10 @@
 Runs 71 to 75: antennas with the SRAMs' insides
 ================================================
 
-The final GDS of commit ``ca224e0`` broke the antenna rule on the clock pin
-of lane 3's LUT (net ``macro_clock_3`` at ``A_CLK``, 223 against 200 on
-Metal4), with ``check_antennas`` and sign-off's antenna check clean.
+The final GDS of commit ``ca224e0`` breaks the antenna rule on the clock pin
+of lane 3's LUT (net ``macro_clock_3`` at ``A_CLK``, 221.4 against 200 on
+Metal4 and above in run 73 below), while ``check_antennas`` and sign-off's
+antenna check pass it.
 ``check_antennas`` does not count the gates and wires inside an SRAM, which
 the GDS joins to the routed net, and the kit's KLayout deck passes most such
 nets because it waives a net once any diffusion joins it, even through a
@@ -49,8 +50,8 @@ Runs
 Run 73, the flow of ``ca224e0``, gave 40 items on four nets. Three are
 SRAM gates, which the report places inside the LUTs of lanes 0, 2 and 3
 within 12 um of each LUT's clock pin (217.7, 207.3 and 221.4 on Metal4 and
-above). Lane 3's lies 0.6 um from its ``A_CLK``. The fourth is the input of ``hold19288``, which run 71
-shares::
+above). Lane 3's lies 0.6 um from its ``A_CLK``. The fourth is the input
+of ``hold19288``, which run 71 shares::
 
   [antenna] Ant.b_Metal4 at (513.300, 286.130) um: ratio 221.402, limit 200
   [antenna] Ant.b_Metal4 at (500.550, 93.090) um: ratio 217.68, limit 200
@@ -73,8 +74,9 @@ reads about 2% more metal area than ``check_antennas``, and
 repair on the detailed routes. Commit ``97ad102`` therefore reads the
 check's full report at the end of the ECO and puts a diode beside every
 gate pin within ``ANTENNA_GDS_MARGIN`` (10%) of a limit, then routes those
-nets again. On run 71's detailed route the full report had 25 such pins
-(68 within 20%, 143 within 30%), and one round cleared them::
+nets again. On run 71's final routes the full report had 25 such pins
+(68 within 20%, 143 within 30%). Run 74's ECO found the same 25 and
+cleared them in one round::
 
   [flow] eco: 25 gate pins on 25 nets within 10% of an antenna limit, margin round 1
   [flow] eco: 0 nets within 10% of an antenna limit after the margin rounds
@@ -115,9 +117,9 @@ nets again. On run 71's detailed route the full report had 25 such pins
 
 The diodes cost setup on the global routes: the functional view read
 +0.119 ns there before the diodes and +0.027 ns after them, on the
-builder's ``weight_multiply`` to ``product_low`` path, whose cells the
-diodes beside the surface store's pins pushed aside. The ECO brought the
-final stage to +0.273 ns.
+builder's ``weight_multiply`` to ``product_low`` path, next to the surface
+store's pin edge, where 156 diodes went in. The path was not traced
+further. The ECO brought the final stage to +0.273 ns.
 
 Sign-off
 --------
@@ -125,9 +127,10 @@ Sign-off
 Run 72, ``make signoff`` of a clean clone of ``d641e62``, gave SIGNOFF PASS
 with 30 checks passed. Every project step passed but ``make antenna-gds``
 (the two nets above) and ``make clock-power`` (21.06 mW, the listed miss),
-and the sky130 reference's run was still going when the records were
-written. Run 74's ``signoff run signoff/amaranth_dmr.toml --record`` on its
-own build also gave SIGNOFF PASS with 30 checks passed::
+and the sky130 reference passed its 12 checks. It took 254 minutes, with
+runs 71, 73 and 74 and a CI trial beside it for most of the time. Run
+74's ``signoff run signoff/amaranth_dmr.toml --record`` on its own build
+also gave SIGNOFF PASS with 30 checks passed::
 
   SIGNOFF PASS amaranth_dmr: 30 passed; not applicable: frozen, rebuilt, levels, record
 
@@ -175,3 +178,5 @@ Not checked
   end of each. Its stages before the ECO came from run 71.
 - ``make clock-report`` and ``make clock-power`` were not run on run 74's
   build, only on run 72's.
+- ``.ci/run`` with an empty HOME passed on a clean clone of ``97ad102`` in
+  43 minutes, with runs 72 and 74 beside it.
