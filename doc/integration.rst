@@ -14,8 +14,8 @@ beside SRAM pins and the rest beside gate pins near their antenna limit.
 Run 74 ran the ECO and the final stages of main's flow on the detailed
 route of run 71, and its sign-off gave SIGNOFF PASS. Run 72, the
 same flow without the 25 diodes of the final margin step, gives the clock
-report and the figures of the other project steps, which were not run on
-run 74's build. Run 70 was the last clean ``make signoff`` before the
+report and the figures of the project steps that were not run on run 74's
+build (the scan shift and the views). Run 70 was the last clean ``make signoff`` before the
 antenna diodes. The figures below are run 74's unless they name another
 run.
 
@@ -192,10 +192,8 @@ Clocks
 core, which drives the block's clock tree. The source-driver line latches
 take ``px_out``, so match their clock to the arrival of ``clk_pix`` at the
 block's registers. The figures below are from ``make clock-report`` on the
-extracted routed wires of run 72, counted from the ``clk_pix`` pin. The
-report was not run on run 74's build. In sign-off, the mean arrival of
-``clk_pix`` at the port registers of run 74 is within 0.01 ps of run 72's
-at every corner.
+extracted routed wires of run 72, counted from the ``clk_pix`` pin. Run
+74's build gives the same earliest and latest arrivals at both corners.
 
 .. list-table::
    :header-rows: 1

@@ -176,7 +176,9 @@ Not checked
   that its ECO called the margin check at the start of each round and once
   after the rounds, where ``97ad102`` calls it before the rounds and at the
   end of each. Its stages before the ECO came from run 71.
-- ``make clock-report`` and ``make clock-power`` were not run on run 74's
-  build, only on run 72's.
+- ``make clock-report`` and ``make clock-power`` ran on run 74's build
+  after its sign-off, outside ``make signoff``. They gave run 72's figures
+  (insertion 2.644 ns and skew 0.435 ns at slow, 1.171 ns and 0.184 ns at
+  fast, 21.06 mW in 3,816 clock cells) to within 2 ps of SRAM clock lead.
 - ``.ci/run`` with an empty HOME passed on a clean clone of ``97ad102`` in
   43 minutes, with runs 72 and 74 beside it.
