@@ -9,15 +9,15 @@ specification.
 
 Figures that come from a run of the flow name that run. Run 74 gives the
 figures of the current design, which carries the pixel reset span (the
-specification, section Resets) and 1,982 antenna diodes, most of them
-beside SRAM pins and the rest beside gate pins near their antenna limit.
-Run 74 ran the ECO and the final stages of main's flow on the detailed
-route of run 71, and its sign-off gave SIGNOFF PASS. Run 72, the
-same flow without the 25 diodes of the final margin step, gives the clock
-report and the figures of the project steps that were not run on run 74's
-build (the scan shift and the views). Run 70 was the last clean ``make signoff`` before the
-antenna diodes. The figures below are run 74's unless they name another
-run.
+specification, section Resets) and 1,982 antenna diodes. Of these, 1,879
+stand beside SRAM pins and the gates that SRAMs drive, and the rest were
+put in by the antenna repairs. Run 74 ran the ECO and the final stages of
+main's flow on the detailed route of run 71, and its sign-off gave SIGNOFF
+PASS. Run 72, the same flow without the 25 diodes of the final margin step,
+gives the clock report and the figures of the project steps that were not
+run on run 74's build (the scan shift and the views). Run 70 was the last
+clean ``make signoff`` before the antenna diodes. The figures below are run
+74's unless they name another run.
 
 Outline and orientation
 -----------------------
