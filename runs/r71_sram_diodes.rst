@@ -1,4 +1,4 @@
-Runs 71 to 75: antennas with the SRAMs' insides
+Runs 71 to 76: antennas with the SRAMs' insides
 ================================================
 
 The final GDS of commit ``ca224e0`` breaks the antenna rule on the clock pin
@@ -46,6 +46,10 @@ Runs
 - Run 75, ``make signoff`` of a clean clone of ``97ad102``, was stopped at
   the global route, since it could not finish in the time left, and its
   processors went to the sign-off runs of runs 72 and 74.
+- Run 76 ran ``make eco`` in a clean clone of ``67dbfca`` on a copy of run
+  72's build up to the detailed route, whose keys equal that commit's. Its
+  ECO database, written out as DEF, is identical to run 74's, so run 74's
+  design is the one that main's flow builds from run 72's detailed route.
 
 Run 73, the flow of ``ca224e0``, gave 40 items on four nets. Three are
 SRAM gates, which the report places inside the LUTs of lanes 0, 2 and 3
@@ -171,14 +175,18 @@ Not checked
   and is in ``make signoff``, not in CI. CI runs its self-test.
 - The margin of 10% rests on two pins. How far the GDS reads over
   ``check_antennas`` on other nets was not measured.
-- No clean ``make signoff`` of ``97ad102`` has run. Run 74's checkout
+- No clean ``make signoff`` of ``97ad102`` or a later commit has run.
+  Run 74's checkout
   held the flow scripts of ``97ad102`` as edits on ``b9ac5ae``, except
   that its ECO called the margin check at the start of each round and once
   after the rounds, where ``97ad102`` calls it before the rounds and at the
-  end of each. Its stages before the ECO came from run 71.
+  end of each. Its stages before the ECO came from run 71. Run 76 repeated
+  its ECO with main's scripts up to the ECO database only, without the
+  final stage, the GDS or sign-off.
 - ``make clock-report`` and ``make clock-power`` ran on run 74's build
   after its sign-off, outside ``make signoff``. They gave run 72's figures
   (insertion 2.644 ns and skew 0.435 ns at slow, 1.171 ns and 0.184 ns at
   fast, 21.06 mW in 3,816 clock cells) to within 2 ps of SRAM clock lead.
-- ``.ci/run`` with an empty HOME passed on a clean clone of ``97ad102`` in
-  43 minutes, with runs 72 and 74 beside it.
+- ``.ci/run`` with an empty HOME passed on clean clones of ``97ad102`` (43
+  minutes, with runs 72 and 74 beside it) and ``70fec23`` (41 minutes, with
+  run 76 beside it). Later commits change documents and records only.

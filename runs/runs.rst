@@ -770,3 +770,13 @@ faults.
      - --
      - --
      - ``r71_sram_diodes.rst``
+   * - 76
+     - ``ef4d6f7``, 3 planes
+     - ECO, ``make eco`` of a clean clone of ``67dbfca`` on run 72's detailed route: ECO database identical to run 74's
+     - --
+     - --
+     - --
+     - 0 (global route)
+     - 0 (router)
+     - 1,124,607
+     - ``r71_sram_diodes.rst``
