@@ -7,23 +7,19 @@ block is one flat hard macro on IHP SG13G2. The ports and registers are given
 in the interface specification, and the arithmetic and reset behaviour in the
 specification.
 
-Figures that come from a run of the flow name that run. Run 74 gives the
-figures of the current design, which carries the pixel reset span (the
-specification, section Resets) and 1,982 antenna diodes. Of these, 1,879
-stand beside SRAM pins and the gates that SRAMs drive, and the rest were
-put in by the antenna repairs. Run 74 ran the ECO and the final stages of
-main's flow on the detailed route of run 71, and its sign-off gave SIGNOFF
-PASS. Run 72, the same flow without the 25 diodes of the final margin step,
-gives the clock report and the figures of the project steps that were not
-run on run 74's build (the scan shift and the views). Run 70 was the last
-clean ``make signoff`` before the antenna diodes. The figures below are run
-74's unless they name another run.
+Figures that come from a run of the flow name that run. Run 77, ``make
+signoff`` of a clean clone of commit ``2d79b3c``, gives the figures of the
+current design, which carries the pixel reset span (the specification,
+section Resets) and 1,982 antenna diodes. Of these, 1,879 stand beside
+SRAM pins and the gates that SRAMs drive, and the rest were put in by the
+antenna repairs. The figures below are run 77's unless they name another
+run.
 
 Outline and orientation
 -----------------------
 
-The outline is 2266.56 x 1149.12 um (run 74), with the long side east-west.
-The core sits about 10 um inside it (2246.40 x 1126.44 um, run 74), and the
+The outline is 2266.56 x 1149.12 um (run 77), with the long side east-west.
+The core sits about 10 um inside it (2246.40 x 1126.44 um, run 77), and the
 margin between holds only pins, supply straps and wires, so the block needs no
 placement halo beyond its outline.
 
@@ -32,7 +28,7 @@ with the second instance mirrored. The mirror keeps
 the rows horizontal and the supply straps vertical, and it turns the
 standard cells and SRAMs only into orientations that their kit abstracts
 allow (``SYMMETRY X Y``). Mirroring changes no wire length, so the timing
-views serve both instances. The sign-off of run 74 checked the block in R0
+views serve both instances. The sign-off of run 77 checked the block in R0
 alone, so run the chip's DRC and LVS on the mirrored instance too.
 
 In an MY instance the west and east edges swap. The clocks, resets, pixel
@@ -59,7 +55,7 @@ instance.
    * - Pins
      - Edge
      - Layer
-     - Position along the edge, run 74 (um)
+     - Position along the edge, run 77 (um)
    * - ``clk_pix``, ``rst_pix_n``
      - west, south end
      - Metal3
@@ -107,9 +103,9 @@ Supply
 The block has one supply, ``VDD`` and ``VSS``, and the SRAM periphery and
 arrays are tied to it. Its supply pins are vertical TopMetal1 straps, 4 um
 wide and the full height of the outline, 30 for VDD and 29 for VSS
-(run 74) at a 75.6 um pitch a net. VDD and VSS alternate every 37.8 um, with
+(run 77) at a 75.6 um pitch a net. VDD and VSS alternate every 37.8 um, with
 the first VDD strap centred at x = 28.98 um and the first VSS strap at
-x = 66.78 um (run 74).
+x = 66.78 um (run 77).
 
 TopMetal2 is left empty for the chip. Feed the block with horizontal
 TopMetal2 straps that cross its TopMetal1 straps, and drop vias where they
@@ -117,12 +113,12 @@ cross. The IR-drop figure of the block is taken with that feed, VDD and VSS
 straps in pairs every 151.2 um (twice the TopMetal1 pitch), the VDD straps
 at 37.8 um plus a multiple of 151.2 um above the block's south edge and the
 VSS straps 75.6 um above each VDD strap. That makes 244 VDD and 204 VSS feed
-points (run 74). A coarser pitch raises the drop, so check the figure again
+points (run 77). A coarser pitch raises the drop, so check the figure again
 if the chip's grid is coarser. An MY instance keeps the same feed, since the
 mirror moves no strap in y.
 
 The block's static IR drop is 0.048% on VDD and 0.064% on VSS, 0.77 mV at
-worst (run 74), against its budget of 3% a rail. The figure counts only the
+worst (run 77), against its budget of 3% a rail. The figure counts only the
 drop inside the block, from the feed points to its cells, with the feed
 points held at the ideal supply. The drop of the chip's own grid up to the
 feed points adds to it directly. Reserve the block's full 3% (36 mV of
@@ -131,9 +127,9 @@ the feed points within what remains. The block's slow corner is timed at
 1.08 V, so the supply tolerance, the chip's drop and the block's drop
 together must leave the cells at least that.
 
-The block draws 62.5 mW at the typical corner on the workload run (run 74),
-21.1 mW of it in the clock network. Release 1.2 (run 46) drew 63.6 mW,
-21.4 mW of it in the clock network.
+The block draws 62.5 mW at the typical corner on the workload run (run 77),
+21.06 mW of it in the clock network. Release 1.2 (run 46) drew 63.6 mW,
+21.39 mW of it in the clock network.
 
 Metal fill
 ----------
@@ -141,14 +137,14 @@ Metal fill
 The block carries no metal fill and no fill-exclusion marks, and its
 sign-off did not check density. Fill is left to the chip, over the block's
 outline as well. These are the densities of the block's drawn metal over
-its outline in the GDS of run 74 (``make metal-density``: merged shapes of
+its outline in the GDS of run 77 (``make metal-density``: merged shapes of
 each layer's drawing purpose, SRAMs and standard cells included).
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density, run 74
+     - Density, run 77
    * - Metal1
      - 29.2%
    * - Metal2
@@ -192,13 +188,12 @@ Clocks
 core, which drives the block's clock tree. The source-driver line latches
 take ``px_out``, so match their clock to the arrival of ``clk_pix`` at the
 block's registers. The figures below are from ``make clock-report`` on the
-extracted routed wires of run 72, counted from the ``clk_pix`` pin. Run
-74's build gives the same earliest and latest arrivals at both corners.
+extracted routed wires of run 77, counted from the ``clk_pix`` pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner, run 72
+   * - Corner, run 77
      - Earliest register
      - Latest register
      - ``px_out`` registers
@@ -271,7 +266,7 @@ minimum delay is 0 ns at every port.
      - 30% of the period
 
 The port registers of each clock are balanced to their mean arrival. These
-are the arrivals at the port registers in the sign-off of run 74, counted from
+are the arrivals at the port registers in the sign-off of run 77, counted from
 the clock pin, with the largest difference of one register from the mean.
 
 .. list-table::
@@ -295,7 +290,7 @@ the clock pin, with the largest difference of one register from the mean.
 
 Within these budgets the outputs keep 2.854 ns of setup slack at the slow
 corner (``scan_out[4]``) and 0.124 ns of hold slack at the fast corner
-(``px_out_data[44]``) in the functional mode of run 74.
+(``px_out_data[44]``) in the functional mode of run 77.
 
 In the shift mode every port has 30% of the 40 ns period (12 ns). The
 constraints assume an ``sg13g2_buf_4`` driving each input, an
@@ -355,7 +350,7 @@ stays in one clock domain, so the block has no lockup latch, and each
 
    * - Chains
      - Clock
-     - Flops a chain, run 72
+     - Flops a chain, run 77
    * - 0 to 7
      - ``clk_pix``
      - 769, 769, 769, 770, 773, 769, 769 and 767
@@ -364,10 +359,8 @@ stays in one clock domain, so the block has no lockup latch, and each
      - 218
 
 The chains are stitched by placement, so their lengths change from run to
-run. Take them from the closing run's chain report. Run 72 shifted through
-every chain at these lengths in ``make scan-shift``. The chain report of run
-74's build gives the same lengths, since run 74 took its stages up to the
-detailed route from run 71. To shift, hold ``scan_en`` and ``test_mode`` at
+run. Take them from the closing run's chain report. Run 77 shifted through
+every chain at these lengths in ``make scan-shift``. To shift, hold ``scan_en`` and ``test_mode`` at
 1 and run both clocks at 25 MHz. In
 ``test_mode`` the reset synchronizers are bypassed, so the tester drives the
 resets, and every SRAM enable is forced low while ``scan_en`` is high. Hold
@@ -380,8 +373,7 @@ Hand-off views
 (LEF), the netlist, the SPEF and a Liberty timing model for each of the
 slow, typical and fast corners, and the constraints of the functional and
 shift modes. ``make check-views`` reads them as the chip will and holds them to the
-routed block, and run 72's set passed it. No views were written from run
-74's build. The timing models are written without a driving cell on any
+routed block, and run 77's set passed it. The timing models are written without a driving cell on any
 input or clock port, so the arcs start at the
 block's pins and you add your own drivers at the chip level. The SDC views
 keep the driving cells of the constraints. Each model gives ``VDD`` and

@@ -166,7 +166,8 @@ The worst setup paths of run 74 are the builder's, ``stage_odd[3]`` to
 ``magnitude[37]`` (+0.273 ns) and ``weight_multiply[7]`` to
 ``product_low[73]`` (+0.312 ns). The worst hold is ``px_in_data[33]`` to
 ``beat_data[33]`` (+0.072 ns). ``runs/signoff.csv`` holds run 74's
-figures, and ``runs/r74_routed.png`` is its routed layout.
+figures, and ``runs/r77_routed.png`` is its routed layout, drawn
+again from run 77's identical database.
 
 Not checked
 -----------
@@ -175,9 +176,9 @@ Not checked
   and is in ``make signoff``, not in CI. CI runs its self-test.
 - The margin of 10% rests on two pins. How far the GDS reads over
   ``check_antennas`` on other nets was not measured.
-- No clean ``make signoff`` of ``97ad102`` or a later commit has run.
-  Run 74's checkout
-  held the flow scripts of ``97ad102`` as edits on ``b9ac5ae``, except
+- No clean ``make signoff`` of ``97ad102`` or a later commit ran among
+  runs 71 to 76; run 77 (the record of runs 77 and 78) is that run, of
+  ``2d79b3c``. Run 74's checkout held the flow scripts of ``97ad102`` as edits on ``b9ac5ae``, except
   that its ECO called the margin check at the start of each round and once
   after the rounds, where ``97ad102`` calls it before the rounds and at the
   end of each. Its stages before the ECO came from run 71. Run 76 repeated

@@ -780,3 +780,23 @@ faults.
      - 0 (router)
      - 1,124,607
      - ``r71_sram_diodes.rst``
+   * - 77
+     - ``ef4d6f7``, 3 planes
+     - GDS, ``make signoff`` of a clean clone of ``2d79b3c``: SIGNOFF PASS, every project step passing, ``make antenna-gds`` included, but the clock power target (21.06 mW)
+     - +0.273 (sign-off; shift +0.361)
+     - 0.0
+     - +0.072 (sign-off, fast)
+     - 0 (global route)
+     - 0 (router)
+     - 1,124,607
+     - ``r77_clean_signoff.rst``
+   * - 78
+     - ``ef4d6f7``, 3 planes
+     - sign-off's own run, ``make signoff`` of a clean clone of ``2d79b3c`` on a copy of run 76's build: every project step before sign-off's run passing, stopped in sign-off's run to free run 77's processors
+     - +0.273 (final stage)
+     - 0.0
+     - +0.062 (final stage, fast)
+     - --
+     - 0 (router)
+     - 1,124,607
+     - ``r77_clean_signoff.rst``
